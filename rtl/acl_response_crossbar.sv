@@ -1,0 +1,116 @@
+// Response crossbar: each fabric port has an input register with skid, and the beat at its head
+// goes to slice id[8:6] in the same cycle. A port that starts a response on a slice keeps that
+// slice until the last beat has passed, and ports that want a free slice take turns. Each slice
+// input is a one-hot AND-OR of the four port registers.
+module acl_response_crossbar
+  import acl_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 rst_port_n,
+  input  logic                                 scan_en,
+
+  input  logic [NUM_PORTS-1:0]                 port_valid,
+  output logic [NUM_PORTS-1:0]                 port_ready,
+  input  logic [NUM_PORTS-1:0][BEAT_BITS-1:0]  port_data,
+  input  logic [NUM_PORTS-1:0][ID_BITS-1:0]    port_id,
+  input  logic [NUM_PORTS-1:0]                 port_last,
+  input  logic [NUM_PORTS-1:0]                 port_error,
+
+  output logic [NUM_SLICES-1:0]                slice_valid,
+  output logic [NUM_SLICES-1:0][SLOT_BITS-1:0] slice_slot,
+  output logic [NUM_SLICES-1:0][BEAT_BITS-1:0] slice_data,
+  output logic [NUM_SLICES-1:0]                slice_last,
+  output logic [NUM_SLICES-1:0]                slice_error
+);
+
+  logic [NUM_PORTS-1:0]                 head_valid;
+  logic [NUM_PORTS-1:0]                 head_ready;
+  logic [NUM_PORTS-1:0][BEAT_BITS-1:0]  head_data;
+  logic [NUM_PORTS-1:0][ID_BITS-1:0]    head_id;
+  logic [NUM_PORTS-1:0]                 head_last;
+  logic [NUM_PORTS-1:0]                 head_error;
+  logic [NUM_SLICES-1:0][NUM_PORTS-1:0] want;
+  logic [NUM_SLICES-1:0][NUM_PORTS-1:0] turn;
+  logic [NUM_SLICES-1:0][NUM_PORTS-1:0] grant;
+  logic [NUM_SLICES-1:0]                held;
+  logic [NUM_SLICES-1:0][NUM_PORTS-1:0] holder;
+
+  // Port input registers
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_port
+    acl_skid_buffer #(
+      .WIDTH(BEAT_BITS + ID_BITS + 2)
+    ) u_input_register (
+      .clk(clk),
+      .rst_n(rst_port_n),
+      .scan_en(scan_en),
+      .enable(1'b1),
+      .in_valid(port_valid[p]),
+      .in_ready(port_ready[p]),
+      .in_data({port_error[p], port_last[p], port_id[p], port_data[p]}),
+      .out_valid(head_valid[p]),
+      .out_ready(head_ready[p]),
+      .out_data({head_error[p], head_last[p], head_id[p], head_data[p]})
+    );
+  end
+
+  // Slice ownership
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : gen_slice
+    always_comb begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        want[s][p] = head_valid[p] & (head_id[p][ID_BITS-1 -: SLICE_BITS] == SLICE_BITS'(s));
+      end
+    end
+
+    acl_round_robin #(
+      .WIDTH(NUM_PORTS)
+    ) u_port_choice (
+      .clk(clk),
+      .rst_n(rst_n),
+      .request(want[s]),
+      .advance(!held[s] & (want[s] != '0)),
+      .grant(turn[s])
+    );
+
+    assign grant[s] = held[s] ? (want[s] & holder[s]) : turn[s];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held[s] <= 1'b0;
+      end else if (grant[s] != '0) begin
+        held[s] <= (grant[s] & head_last) == '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (grant[s] != '0) begin
+        holder[s] <= grant[s];
+      end
+    end
+
+    // One-hot beat select
+    always_comb begin
+      slice_valid[s] = grant[s] != '0;
+      slice_slot[s] = '0;
+      slice_data[s] = '0;
+      slice_last[s] = 1'b0;
+      slice_error[s] = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        slice_slot[s] |= {SLOT_BITS{grant[s][p]}} & head_id[p][SLOT_BITS-1:0];
+        slice_data[s] |= {BEAT_BITS{grant[s][p]}} & head_data[p];
+        slice_last[s] |= grant[s][p] & head_last[p];
+        slice_error[s] |= grant[s][p] & head_error[p];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      head_ready[p] = 1'b0;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        head_ready[p] |= grant[s][p];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,436 @@
+// Top level of the lookup engine: eight slices with the key dispatch, result merge, fabric port
+// arbiters, response crossbar and the APB configuration around them. The synchronized core reset
+// passes one more register before the top's own logic, and each slice registers it once inside, so
+// the top and all slices enter and leave reset in the same cycle.
+module acl_top
+  import acl_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 pclk,
+  input  logic                 presetn,
+
+  input  logic                 key_valid,
+  output logic                 key_ready,
+  input  logic [KEY_BITS-1:0]  key_data,
+
+  output logic                 result_valid,
+  input  logic                 result_ready,
+  output logic                 result_hit,
+  output logic [RULE_BITS-1:0] result_rule,
+  output logic [ACTION_BITS-1:0] result_action,
+  output logic                 result_error,
+  output logic [TAG_BITS-1:0]  result_tag,
+
+  output logic                 nf0_req_valid,
+  input  logic                 nf0_req_ready,
+  output logic [ADDR_BITS-1:0] nf0_req_addr,
+  output logic [ID_BITS-1:0]   nf0_req_id,
+  input  logic                 nf0_rsp_valid,
+  output logic                 nf0_rsp_ready,
+  input  logic [BEAT_BITS-1:0] nf0_rsp_data,
+  input  logic [ID_BITS-1:0]   nf0_rsp_id,
+  input  logic                 nf0_rsp_last,
+  input  logic                 nf0_rsp_error,
+
+  output logic                 nf1_req_valid,
+  input  logic                 nf1_req_ready,
+  output logic [ADDR_BITS-1:0] nf1_req_addr,
+  output logic [ID_BITS-1:0]   nf1_req_id,
+  input  logic                 nf1_rsp_valid,
+  output logic                 nf1_rsp_ready,
+  input  logic [BEAT_BITS-1:0] nf1_rsp_data,
+  input  logic [ID_BITS-1:0]   nf1_rsp_id,
+  input  logic                 nf1_rsp_last,
+  input  logic                 nf1_rsp_error,
+
+  output logic                 nf2_req_valid,
+  input  logic                 nf2_req_ready,
+  output logic [ADDR_BITS-1:0] nf2_req_addr,
+  output logic [ID_BITS-1:0]   nf2_req_id,
+  input  logic                 nf2_rsp_valid,
+  output logic                 nf2_rsp_ready,
+  input  logic [BEAT_BITS-1:0] nf2_rsp_data,
+  input  logic [ID_BITS-1:0]   nf2_rsp_id,
+  input  logic                 nf2_rsp_last,
+  input  logic                 nf2_rsp_error,
+
+  output logic                 nf3_req_valid,
+  input  logic                 nf3_req_ready,
+  output logic [ADDR_BITS-1:0] nf3_req_addr,
+  output logic [ID_BITS-1:0]   nf3_req_id,
+  input  logic                 nf3_rsp_valid,
+  output logic                 nf3_rsp_ready,
+  input  logic [BEAT_BITS-1:0] nf3_rsp_data,
+  input  logic [ID_BITS-1:0]   nf3_rsp_id,
+  input  logic                 nf3_rsp_last,
+  input  logic                 nf3_rsp_error,
+
+  input  logic                 apb_psel,
+  input  logic                 apb_penable,
+  input  logic                 apb_pwrite,
+  input  logic [11:0]          apb_paddr,
+  input  logic [31:0]          apb_pwdata,
+  output logic [31:0]          apb_prdata,
+  output logic                 apb_pready,
+  output logic                 apb_pslverr,
+
+  input  logic                 scan_en,
+  input  logic                 test_mode,
+  input  logic [35:0]          scan_in,
+  output logic [35:0]          scan_out
+);
+
+  localparam int ROOT_BITS = NUM_FIELDS * ROOT_ADDR_BITS;
+  localparam int SLICE_SCAN_CHAINS = 4;
+
+  // Resets
+  logic rst_sync_n;
+  logic rst_core_register_n;
+  logic rst_core_n;
+  logic rst_port_n;
+  logic rst_apb_n;
+
+  // Configuration
+  logic                            enable;
+  logic                            select;
+  logic [LIMIT_BITS-1:0]           bank_limit;
+  logic [2*NUM_SLICES-1:0]         port_map;
+  logic [1:0][ROOT_BITS-1:0]       root_pointers;
+  logic [1:0][ACTION_BITS-1:0]     default_action;
+  logic                            core_idle;
+  logic                            core_drained;
+  logic                            apb_request;
+  logic [9:0]                      apb_address;
+  logic                            apb_write;
+  logic [31:0]                     apb_write_data;
+  logic                            apb_acknowledge;
+  logic [31:0]                     apb_read_data;
+  logic [NUM_SLICES-1:0]           cfg_valid;
+  logic                            cfg_action;
+  logic [7:0]                      cfg_addr;
+  logic [2:0]                      cfg_index;
+  logic [CFG_DATA_BITS-1:0]        cfg_data;
+  logic [NUM_SLICES-1:0]           cfg_ack;
+
+  // Keys and results
+  logic                            key_accepted;
+  logic [NUM_SLICES-1:0]           slice_key_valid;
+  logic [KEY_BITS-1:0]             slice_key_data;
+  logic                            slice_key_set;
+  logic [ROOT_BITS-1:0]            slice_key_root;
+  logic [NUM_SLICES-1:0]           slice_key_credit;
+  logic [NUM_SLICES-1:0]           slice_context_credit;
+  logic [NUM_SLICES-1:0]           slice_slot_credit;
+  logic                            order_pop;
+  logic                            order_head_valid;
+  logic [SLICE_BITS-1:0]           order_head_slice;
+  logic [NUM_SLICES-1:0]           slice_result_valid;
+  logic [NUM_SLICES-1:0]           slice_result_ready;
+  logic [NUM_SLICES-1:0]           slice_result_hit;
+  logic [NUM_SLICES-1:0][RULE_BITS-1:0]   slice_result_rule;
+  logic [NUM_SLICES-1:0][ACTION_BITS-1:0] slice_result_action;
+  logic [NUM_SLICES-1:0]           slice_result_error;
+  logic [NUM_SLICES-1:0][TAG_BITS-1:0]    slice_result_tag;
+  logic [NUM_SLICES-1:0]           slice_result_set;
+  logic                            result_left;
+  logic                            result_left_set;
+
+  // Fabric requests and responses
+  logic [NUM_SLICES-1:0]                 slice_req_valid;
+  logic [NUM_SLICES-1:0]                 slice_req_ready;
+  logic [NUM_SLICES-1:0][ADDR_BITS-1:0]  slice_req_addr;
+  logic [NUM_SLICES-1:0][SLOT_BITS-1:0]  slice_req_slot;
+  logic [NUM_PORTS-1:0][NUM_SLICES-1:0]  port_grant;
+  logic [NUM_SLICES-1:0]                 slice_rsp_valid;
+  logic [NUM_SLICES-1:0][SLOT_BITS-1:0]  slice_rsp_slot;
+  logic [NUM_SLICES-1:0][BEAT_BITS-1:0]  slice_rsp_data;
+  logic [NUM_SLICES-1:0]                 slice_rsp_last;
+  logic [NUM_SLICES-1:0]                 slice_rsp_error;
+  logic [NUM_SLICES-1:0]                 slice_rsp_dropped;
+  logic [NUM_SLICES-1:0]                 slice_rsp_fault;
+  logic [NUM_PORTS-1:0]                  port_req_valid;
+  logic [NUM_PORTS-1:0]                  port_req_ready;
+  logic [NUM_PORTS-1:0][ADDR_BITS-1:0]   port_req_addr;
+  logic [NUM_PORTS-1:0][ID_BITS-1:0]     port_req_id;
+  logic [NUM_PORTS-1:0]                  port_rsp_valid;
+  logic [NUM_PORTS-1:0]                  port_rsp_ready;
+  logic [NUM_PORTS-1:0][BEAT_BITS-1:0]   port_rsp_data;
+  logic [NUM_PORTS-1:0][ID_BITS-1:0]     port_rsp_id;
+  logic [NUM_PORTS-1:0]                  port_rsp_last;
+  logic [NUM_PORTS-1:0]                  port_rsp_error;
+
+  // Core reset
+  acl_reset_sync u_core_reset_sync (
+    .clk(clk),
+    .rst_in_n(rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(rst_sync_n)
+  );
+
+  // This register matches the one inside each slice, bypassed in test mode alike
+  always_ff @(posedge clk) begin
+    rst_core_register_n <= rst_sync_n;
+  end
+
+  assign rst_core_n = test_mode ? rst_sync_n : rst_core_register_n;
+
+  // Port handshake registers clear one cycle ahead of the logic behind them, so no transfer is
+  // taken in the first cycle of a core reset.
+  assign rst_port_n = rst_sync_n & rst_core_n;
+
+  // APB reset
+  acl_reset_sync u_apb_reset_sync (
+    .clk(pclk),
+    .rst_in_n(presetn),
+    .test_mode(test_mode),
+    .rst_out_n(rst_apb_n)
+  );
+
+  // APB slave and configuration
+  acl_apb_slave u_apb_slave (
+    .pclk(pclk),
+    .rst_n(rst_apb_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .core_running(rst_core_n),
+    .core_idle(core_idle),
+    .core_drained(core_drained),
+    .request(apb_request),
+    .address(apb_address),
+    .write(apb_write),
+    .write_data(apb_write_data),
+    .acknowledge(apb_acknowledge),
+    .read_data(apb_read_data)
+  );
+
+  acl_config u_config (
+    .clk(clk),
+    .rst_n(rst_core_n),
+    .scan_en(scan_en),
+    .apb_request(apb_request),
+    .apb_address(apb_address),
+    .apb_write(apb_write),
+    .apb_write_data(apb_write_data),
+    .apb_acknowledge(apb_acknowledge),
+    .apb_read_data(apb_read_data),
+    .key_accepted(key_accepted),
+    .result_left(result_left),
+    .result_left_set(result_left_set),
+    .slice_dropped(slice_rsp_dropped),
+    .slice_fault(slice_rsp_fault),
+    .enable(enable),
+    .select(select),
+    .bank_limit(bank_limit),
+    .port_map(port_map),
+    .root_pointers(root_pointers),
+    .default_action(default_action),
+    .idle(core_idle),
+    .drained(core_drained),
+    .cfg_valid(cfg_valid),
+    .cfg_action(cfg_action),
+    .cfg_addr(cfg_addr),
+    .cfg_index(cfg_index),
+    .cfg_data(cfg_data),
+    .cfg_ack(cfg_ack)
+  );
+
+  // Key dispatch and result merge
+  acl_key_dispatch u_key_dispatch (
+    .clk(clk),
+    .rst_n(rst_core_n),
+    .rst_port_n(rst_port_n),
+    .scan_en(scan_en),
+    .enable(enable),
+    .select(select),
+    .root_pointers(root_pointers),
+    .key_valid(key_valid),
+    .key_ready(key_ready),
+    .key_data(key_data),
+    .key_accepted(key_accepted),
+    .slice_key_valid(slice_key_valid),
+    .slice_key_data(slice_key_data),
+    .slice_key_set(slice_key_set),
+    .slice_key_root(slice_key_root),
+    .slice_key_credit(slice_key_credit),
+    .slice_context_credit(slice_context_credit),
+    .slice_slot_credit(slice_slot_credit),
+    .order_pop(order_pop),
+    .order_head_valid(order_head_valid),
+    .order_head_slice(order_head_slice)
+  );
+
+  acl_result_merge u_result_merge (
+    .clk(clk),
+    .rst_port_n(rst_port_n),
+    .scan_en(scan_en),
+    .default_action(default_action),
+    .order_head_valid(order_head_valid),
+    .order_head_slice(order_head_slice),
+    .order_pop(order_pop),
+    .slice_result_valid(slice_result_valid),
+    .slice_result_ready(slice_result_ready),
+    .slice_result_hit(slice_result_hit),
+    .slice_result_rule(slice_result_rule),
+    .slice_result_action(slice_result_action),
+    .slice_result_error(slice_result_error),
+    .slice_result_tag(slice_result_tag),
+    .slice_result_set(slice_result_set),
+    .result_valid(result_valid),
+    .result_ready(result_ready),
+    .result_hit(result_hit),
+    .result_rule(result_rule),
+    .result_action(result_action),
+    .result_error(result_error),
+    .result_tag(result_tag),
+    .result_left(result_left),
+    .result_left_set(result_left_set)
+  );
+
+  // Fabric ports
+
+  assign nf0_req_valid = port_req_valid[0];
+  assign nf0_req_addr = port_req_addr[0];
+  assign nf0_req_id = port_req_id[0];
+  assign port_req_ready[0] = nf0_req_ready;
+  assign port_rsp_valid[0] = nf0_rsp_valid;
+  assign nf0_rsp_ready = port_rsp_ready[0];
+  assign port_rsp_data[0] = nf0_rsp_data;
+  assign port_rsp_id[0] = nf0_rsp_id;
+  assign port_rsp_last[0] = nf0_rsp_last;
+  assign port_rsp_error[0] = nf0_rsp_error;
+
+  assign nf1_req_valid = port_req_valid[1];
+  assign nf1_req_addr = port_req_addr[1];
+  assign nf1_req_id = port_req_id[1];
+  assign port_req_ready[1] = nf1_req_ready;
+  assign port_rsp_valid[1] = nf1_rsp_valid;
+  assign nf1_rsp_ready = port_rsp_ready[1];
+  assign port_rsp_data[1] = nf1_rsp_data;
+  assign port_rsp_id[1] = nf1_rsp_id;
+  assign port_rsp_last[1] = nf1_rsp_last;
+  assign port_rsp_error[1] = nf1_rsp_error;
+
+  assign nf2_req_valid = port_req_valid[2];
+  assign nf2_req_addr = port_req_addr[2];
+  assign nf2_req_id = port_req_id[2];
+  assign port_req_ready[2] = nf2_req_ready;
+  assign port_rsp_valid[2] = nf2_rsp_valid;
+  assign nf2_rsp_ready = port_rsp_ready[2];
+  assign port_rsp_data[2] = nf2_rsp_data;
+  assign port_rsp_id[2] = nf2_rsp_id;
+  assign port_rsp_last[2] = nf2_rsp_last;
+  assign port_rsp_error[2] = nf2_rsp_error;
+
+  assign nf3_req_valid = port_req_valid[3];
+  assign nf3_req_addr = port_req_addr[3];
+  assign nf3_req_id = port_req_id[3];
+  assign port_req_ready[3] = nf3_req_ready;
+  assign port_rsp_valid[3] = nf3_rsp_valid;
+  assign nf3_rsp_ready = port_rsp_ready[3];
+  assign port_rsp_data[3] = nf3_rsp_data;
+  assign port_rsp_id[3] = nf3_rsp_id;
+  assign port_rsp_last[3] = nf3_rsp_last;
+  assign port_rsp_error[3] = nf3_rsp_error;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_port
+    acl_request_arbiter #(
+      .PORT(p)
+    ) u_request_arbiter (
+      .clk(clk),
+      .rst_n(rst_core_n),
+      .rst_port_n(rst_port_n),
+      .scan_en(scan_en),
+      .port_map(port_map),
+      .slice_req_valid(slice_req_valid),
+      .slice_req_ready(port_grant[p]),
+      .slice_req_addr(slice_req_addr),
+      .slice_req_slot(slice_req_slot),
+      .req_valid(port_req_valid[p]),
+      .req_ready(port_req_ready[p]),
+      .req_addr(port_req_addr[p]),
+      .req_id(port_req_id[p])
+    );
+  end
+
+  // The port map gives each slice one port, so at most one arbiter grants a slice
+  always_comb begin
+    slice_req_ready = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      slice_req_ready |= port_grant[p];
+    end
+  end
+
+  acl_response_crossbar u_response_crossbar (
+    .clk(clk),
+    .rst_n(rst_core_n),
+    .rst_port_n(rst_port_n),
+    .scan_en(scan_en),
+    .port_valid(port_rsp_valid),
+    .port_ready(port_rsp_ready),
+    .port_data(port_rsp_data),
+    .port_id(port_rsp_id),
+    .port_last(port_rsp_last),
+    .port_error(port_rsp_error),
+    .slice_valid(slice_rsp_valid),
+    .slice_slot(slice_rsp_slot),
+    .slice_data(slice_rsp_data),
+    .slice_last(slice_rsp_last),
+    .slice_error(slice_rsp_error)
+  );
+
+  // Slices
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : gen_slice
+    acl_slice u_slice (
+      .clk(clk),
+      .rst_n(rst_sync_n),
+      .key_valid(slice_key_valid[s]),
+      .key_data(slice_key_data),
+      .key_set(slice_key_set),
+      .key_root(slice_key_root),
+      .key_credit(slice_key_credit[s]),
+      .context_credit(slice_context_credit[s]),
+      .slot_credit(slice_slot_credit[s]),
+      .result_valid(slice_result_valid[s]),
+      .result_ready(slice_result_ready[s]),
+      .result_hit(slice_result_hit[s]),
+      .result_rule(slice_result_rule[s]),
+      .result_action(slice_result_action[s]),
+      .result_error(slice_result_error[s]),
+      .result_tag(slice_result_tag[s]),
+      .result_set(slice_result_set[s]),
+      .req_valid(slice_req_valid[s]),
+      .req_ready(slice_req_ready[s]),
+      .req_addr(slice_req_addr[s]),
+      .req_slot(slice_req_slot[s]),
+      .rsp_valid(slice_rsp_valid[s]),
+      .rsp_slot(slice_rsp_slot[s]),
+      .rsp_data(slice_rsp_data[s]),
+      .rsp_last(slice_rsp_last[s]),
+      .rsp_error(slice_rsp_error[s]),
+      .rsp_dropped(slice_rsp_dropped[s]),
+      .rsp_fault(slice_rsp_fault[s]),
+      .cfg_valid(cfg_valid[s]),
+      .cfg_action(cfg_action),
+      .cfg_addr(cfg_addr),
+      .cfg_index(cfg_index),
+      .cfg_data(cfg_data),
+      .cfg_ack(cfg_ack[s]),
+      .bank_limit(bank_limit),
+      .scan_en(scan_en),
+      .test_mode(test_mode),
+      .scan_in(scan_in[SLICE_SCAN_CHAINS*s +: SLICE_SCAN_CHAINS]),
+      .scan_out(scan_out[SLICE_SCAN_CHAINS*s +: SLICE_SCAN_CHAINS])
+    );
+  end
+
+  // Top scan chains, stitched later
+  assign scan_out[35:32] = '0;
+
+endmodule
