@@ -79,7 +79,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/acl_slice.sdc"
+      "constraints/acl_slice.func.sdc"
     ]
   },
   "goal": {

@@ -91,7 +91,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/acl_top.sdc"
+      "constraints/acl_top.func.sdc"
     ]
   },
   "goal": {

@@ -517,7 +517,8 @@ STATUS read that starts after a RULESET write has ended shows DRAINED for the ne
 selection.
 
 DROPPED and FABRIC_ERRORS count in ``clk``. When a clearing write and an increment
-fall in the same ``clk`` cycle, the clear wins and the increment is lost.
+fall in the same ``clk`` cycle, the increment is kept and the counter reads 1 after
+the clear.
 Configuration and counters are cleared by a core reset only. The staging buffer is
 not cleared by any reset.
 
@@ -632,7 +633,7 @@ resource, or states that their order is free.
        set they get the same hit, rule and action, each with its own tag, in key
        order.
    * - A DROPPED or FABRIC_ERRORS clear and an increment in the same ``clk`` cycle
-     - The clear wins and the increment is lost.
+     - The increment is kept, so the counter reads 1 after the clear.
    * - A PORT_MAP write and requests in flight
      - The new map applies to the next request that a port's arbiter grants. A
        request already in a port's request register leaves on that port. Responses

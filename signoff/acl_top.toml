@@ -8,11 +8,11 @@ gds = "build/acl_top/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/acl_top.sdc"]
+sdc = ["constraints/acl_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/acl_top.sdc"]
+sdc = ["constraints/acl_top.shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"

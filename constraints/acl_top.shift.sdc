@@ -1,0 +1,57 @@
+# acl_top, scan shift mode (ps, fF)
+
+# Core clock, at the shift rate
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# APB clock
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# Crossings between clk and pclk
+# Both clocks run at 10 ns here and stay unrelated. Only the APB request/acknowledge handshake and the
+# STATUS copies cross, each through a two-flop synchronizer, with address and data held stable while the
+# request or acknowledge is up. Each crossing is bounded by one period of its capturing clock and has no
+# hold check, since the capturing clock's phase is unrelated to the launch.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# APB to core: as above.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+# Shift mode: every scan flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the reset synchronizers are bypassed, so the reset pins reach the registers directly.
+set_case_analysis 1 [get_ports test_mode]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# Every port, 40% of the shift period of its clock
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] presetn}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb -max 4000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 4000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+set core_inputs [get_ports {key_valid key_data[*] result_ready nf*_req_ready nf*_rsp_valid nf*_rsp_data[*] nf*_rsp_id[*] nf*_rsp_last nf*_rsp_error rst_n scan_en test_mode scan_in[*]}]
+set core_outputs [get_ports {key_ready result_valid result_hit result_rule[*] result_action[*] result_error result_tag[*] nf*_req_valid nf*_req_addr[*] nf*_req_id[*] nf*_rsp_ready scan_out[*]}]
+set_input_delay {*}$core -max 4000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs

@@ -1,0 +1,50 @@
+# Slice views for the top: a timing model for one corner (CORNER) and, with the slow one, the abstract LEF
+source flow/common.tcl
+set corner $::env(CORNER)
+
+# One corner per session: with several loaded, every model gets the slow clock-to-output.
+read_libs $corner
+read_db $out/$::env(SOURCE)
+file mkdir $out/abstract
+
+# write_timing_model counts a port's driving cell into every arc, so the views come from the SDC without it.
+set view_sdc $out/abstract/view_$corner.sdc
+set handle [open constraints/$level.func.sdc]
+set lines [lsearch -all -inline -not -regexp [split [read $handle] \n] {^\s*set_driving_cell}]
+close $handle
+set handle [open $view_sdc w]
+puts $handle [join $lines \n]
+close $handle
+read_sdc $view_sdc
+source $kit_dir/rc/set_rc.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name acl_slice_$corner -cell_name acl_slice $out/abstract/acl_slice_$corner.lib
+if {$corner ne "slow"} {
+  exit
+}
+
+# Abstract
+# M1 to M5 belong to the slice. On M6 only the band stays open for the top's wires; elsewhere the
+# gaps between the supply straps are blocked, so that the top can still drop its vias onto every strap.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+foreach name {M1 M2 M3 M4 M5} {
+  odb::dbObstruction_create $block [$tech findLayer $name] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+set m6 [$tech findLayer M6]
+set band_low [[odb::dbIntProperty_find $block m6_band_low] getValue]
+set band_high [[odb::dbIntProperty_find $block m6_band_high] getValue]
+foreach gap [strap_gaps M6] {
+  lassign $gap low high
+  foreach {part_low part_high} [list $low [expr {min($high, $band_low)}] [expr {max($low, $band_high)}] $high] {
+    if {$part_high > $part_low} {
+      odb::dbObstruction_create $block $m6 [$die xMin] $part_low [$die xMax] $part_high
+    }
+  }
+}
+write_abstract_lef $out/abstract/acl_slice.lef
