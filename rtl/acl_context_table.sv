@@ -167,12 +167,14 @@ module acl_context_table
   end
 
   // Result register
+  // The context credit goes back when the result leaves the slice, not when it enters this register;
+  // otherwise a slice could hold one key more than its contexts and overrun the top's order FIFO.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
       context_credit <= 1'b0;
     end else begin
-      context_credit <= release_take;
+      context_credit <= result_valid && result_ready;
       if (release_take)
         result_valid <= 1'b1;
       else if (result_ready)

@@ -8,6 +8,7 @@ module acl_issue_scheduler
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [LIMIT_BITS-1:0] bank_limit,
 
   // slot table
@@ -51,18 +52,29 @@ module acl_issue_scheduler
   assign load_enable = !req_valid || req_ready;
   assign any_ready = |slot_ready;
 
-  // Bank counts
-  // A request is added to its bank's count one cycle after it enters the register (req_fresh), so
-  // bank_open adds it back in that cycle from the register itself. This keeps the count update off
-  // the path from the slot pick to the register.
-  logic [LIMIT_BITS-1:0] bank_count [NUM_BANKS];
-  logic [NUM_BANKS-1:0] below_limit;
-  logic [NUM_BANKS-1:0] below_limit_less_one;
+  // Bank limit
+  // The limit is quasi-static, so it is registered here to take the port off the count compares.
+  logic [LIMIT_BITS-1:0] limit;
   logic [LIMIT_BITS-1:0] limit_less_one;
   logic limit_nonzero;
 
-  assign limit_less_one = bank_limit - LIMIT_BITS'(1);
-  assign limit_nonzero = bank_limit != '0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      limit <= '0;
+    else
+      limit <= bank_limit;
+  end
+
+  assign limit_less_one = limit - LIMIT_BITS'(1);
+  assign limit_nonzero = limit != '0;
+
+  // Bank counts
+  // A request is added to its bank's count one cycle after it enters the register (req_fresh), so
+  // the bank state adds it back in that cycle from the register itself. This keeps the count update
+  // off the path from the slot pick to the register.
+  logic [LIMIT_BITS-1:0] bank_count [NUM_BANKS];
+  logic [NUM_BANKS-1:0] below_limit;
+  logic [NUM_BANKS-1:0] below_limit_less_one;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,19 +95,29 @@ module acl_issue_scheduler
         else if (remove && !add)
           count_next = bank_count[b] - LIMIT_BITS'(1);
         bank_count[b] <= count_next;
-        below_limit[b] <= count_next < bank_limit;
+        below_limit[b] <= count_next < limit;
         below_limit_less_one[b] <= limit_nonzero && count_next < limit_less_one;
       end
     end
   end
 
+  // Bank state seen this cycle
+  // A bank is open when its count, with the request taken into the register last cycle, is below
+  // the limit. Only that request's bank needs the tighter bit, so each user compares its bank with
+  // the register's instead of decoding the register's bank into all 32.
+  logic [BANK_BITS-1:0] fresh_bank;
+  logic fresh_bank_full;
+
+  assign fresh_bank = req_addr[BANK_BITS-1:0];
+  assign fresh_bank_full = req_fresh && !below_limit_less_one[fresh_bank];
+
+  function automatic logic bank_is_open(input logic [BANK_BITS-1:0] bank);
+    return below_limit[bank] && !(fresh_bank_full && bank == fresh_bank);
+  endfunction
+
   always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (req_fresh && req_addr[BANK_BITS-1:0] == BANK_BITS'(b))
-        bank_open[b] = below_limit_less_one[b];
-      else
-        bank_open[b] = below_limit[b];
-    end
+    for (int b = 0; b < NUM_BANKS; b++)
+      bank_open[b] = bank_is_open(BANK_BITS'(b));
   end
 
   // Age matrix
@@ -130,7 +152,7 @@ module acl_issue_scheduler
   logic pick_any;
 
   for (genvar i = 0; i < NUM_SLOTS; i++) begin : slot
-    assign eligible[i] = slot_ready[i] && bank_open[slot_addr[i][BANK_BITS-1:0]];
+    assign eligible[i] = slot_ready[i] && bank_is_open(slot_addr[i][BANK_BITS-1:0]);
   end
 
   always_comb begin
@@ -147,7 +169,7 @@ module acl_issue_scheduler
     end
   end
 
-  assign pick_any = |pick;
+  assign pick_any = |eligible;
   assign issue_grant = load_enable ? pick : '0;
 
   always_comb begin
@@ -162,19 +184,37 @@ module acl_issue_scheduler
   logic root_take;
   logic resp_take;
 
-  assign root_take = root_valid && !any_ready && bank_open[root_addr[BANK_BITS-1:0]];
+  assign root_take = root_valid && !any_ready && bank_is_open(root_addr[BANK_BITS-1:0]);
   assign resp_take = resp_valid && !any_ready && resp_bank_open && !root_take;
   assign root_bypass = root_take && load_enable;
   assign resp_bypass = resp_take && load_enable;
 
   // Slice request register
+  // A bypass needs no READY slot, so any_ready, which comes early from the slot states, selects the
+  // picked slot and keeps both bypass decisions off the pick's path to the register.
   logic [ADDR_BITS-1:0] pick_addr;
+  logic [ADDR_BITS-1:0] request_addr;
+  logic [SLOT_BITS-1:0] request_slot;
   logic request_next;
+  logic request_clk;
 
   always_comb begin
     pick_addr = '0;
     for (int i = 0; i < NUM_SLOTS; i++)
       pick_addr = pick_addr | ({ADDR_BITS{pick[i]}} & slot_addr[i]);
+  end
+
+  always_comb begin
+    if (any_ready) begin
+      request_addr = pick_addr;
+      request_slot = SLOT_BITS'(pick_index);
+    end else if (root_take) begin
+      request_addr = root_addr;
+      request_slot = root_slot;
+    end else begin
+      request_addr = resp_addr;
+      request_slot = resp_slot;
+    end
   end
 
   assign request_next = root_take || resp_take || pick_any;
@@ -190,19 +230,17 @@ module acl_issue_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_enable) begin
-      if (root_take) begin
-        req_addr <= root_addr;
-        req_slot <= root_slot;
-      end else if (resp_take) begin
-        req_addr <= resp_addr;
-        req_slot <= resp_slot;
-      end else begin
-        req_addr <= pick_addr;
-        req_slot <= SLOT_BITS'(pick_index);
-      end
-    end
+  // The register's data are clock gated by the late req_ready, so it needs no hold multiplexer.
+  acl_clock_gate request_gate (
+    .clk(clk),
+    .enable(load_enable),
+    .scan_en(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    req_addr <= request_addr;
+    req_slot <= request_slot;
   end
 
 endmodule

@@ -149,11 +149,15 @@ module acl_response_unit
   assign leaf_write_data = beat_data;
 
   // Last beat compares and leaf address
-  // The child base and the beat 0 count are added while the compares run, and the rotated bank
-  // vector is indexed by the upper count alone, to keep the add off the bypass decision.
+  // The child base and the beat 0 count are added while the compares run, and so is the upper part
+  // of that sum plus one. The upper count then only adds into the low three bits, whose carry picks
+  // the upper part. The rotated bank vector is indexed by the upper count alone, to keep the add off
+  // the bypass decision.
   logic any_error;
   logic [2:0] high_count;
   logic [ADDR_BITS-1:0] partial_addr;
+  logic [ADDR_BITS-4:0] partial_upper_next;
+  logic [3:0] low_sum;
   logic [2*(2**BANK_BITS)-1:0] bank_open_twice;
   logic [2*(2**BANK_BITS)-1:0] bank_open_rotated;
 
@@ -172,7 +176,9 @@ module acl_response_unit
   assign high_count = (3'(high_pair[0]) + 3'(high_pair[1])) + (3'(high_pair[2]) + 3'(high_below[6]));
 
   assign partial_addr = beat_data[255:224] + ADDR_BITS'(walk_low_count);
-  assign next_addr = partial_addr + ADDR_BITS'(high_count);
+  assign partial_upper_next = partial_addr[ADDR_BITS-1:3] + (ADDR_BITS-3)'(1);
+  assign low_sum = 4'(partial_addr[2:0]) + 4'(high_count);
+  assign next_addr = {low_sum[3] ? partial_upper_next : partial_addr[ADDR_BITS-1:3], low_sum[2:0]};
 
   assign bank_open_twice = {bank_open, bank_open};
   assign bank_open_rotated = bank_open_twice >> partial_addr[BANK_BITS-1:0];

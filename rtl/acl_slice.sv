@@ -210,6 +210,7 @@ module acl_slice
   acl_issue_scheduler issue_scheduler (
     .clk(clk),
     .rst_n(rst_slice_n),
+    .scan_en(scan_en),
     .bank_limit(bank_limit),
     .slot_ready(slot_ready),
     .slot_addr(slot_addr),

@@ -84,25 +84,20 @@ module acl_slot_table
   end
 
   // Slot states
+  // Each writer only meets slots in its own state, so the next state is a plain sum of their terms
+  // and the issue grant, which comes last from the pick, enters in the final gate.
+  logic [NUM_SLOTS-1:0] alloc_hit;
+
+  assign alloc_hit = alloc_valid ? alloc_onehot : '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_ready <= '0;
       slot_wait <= '0;
     end else begin
       for (int i = 0; i < NUM_SLOTS; i++) begin
-        if (alloc_valid && alloc_onehot[i]) begin
-          slot_ready[i] <= !alloc_bypass;
-          slot_wait[i] <= alloc_bypass;
-        end else if (update_onehot[i]) begin
-          slot_ready[i] <= !update_bypass;
-          slot_wait[i] <= update_bypass;
-        end else if (issue_grant[i]) begin
-          slot_ready[i] <= 1'b0;
-          slot_wait[i] <= 1'b1;
-        end else if (free_onehot[i]) begin
-          slot_ready[i] <= 1'b0;
-          slot_wait[i] <= 1'b0;
-        end
+        slot_ready[i] <= (slot_ready[i] && !issue_grant[i]) || (alloc_hit[i] && !alloc_bypass) || (update_onehot[i] && !update_bypass);
+        slot_wait[i] <= (slot_wait[i] && !update_onehot[i] && !free_onehot[i]) || issue_grant[i] || (alloc_hit[i] && alloc_bypass) || (update_onehot[i] && update_bypass);
       end
     end
   end
@@ -120,7 +115,7 @@ module acl_slot_table
     logic walk_clk;
     logic addr_clk;
 
-    assign write_alloc = alloc_valid && alloc_onehot[i];
+    assign write_alloc = alloc_hit[i];
 
     acl_clock_gate walk_gate (
       .clk(clk),
