@@ -18,7 +18,7 @@ PNR_SCRIPTS := flow/config.tcl flow/common.tcl
 rtl_inputs = $(shell python3 scripts/design_files.py $(1) files) $(wildcard designs/$(1).json)
 
 .PHONY: kit slice-synth slice-floorplan slice-global-place slice-place slice-abstract \
-	top-synth top-floorplan top-global-place top-place ci-flow
+	top-synth top-floorplan top-global-place top-place ci-flow check-selftest pictures
 
 kit:
 	$(STAGE) kit build/logs/kit.log "flow/kit.sh" "$(KIT)" bash flow/kit.sh build/kit
@@ -90,13 +90,25 @@ top-place: top-global-place
 		"$(TOP)/3_place.odb" \
 		env LEVEL=acl_top $(OPENROAD) flow/detail_place.tcl
 
-# Landing checks: the slice through global placement, checked in both modes
-ci-flow: slice-global-place
+# Landing checks: the slice through global placement, checked in both modes; then its floorplan and
+# scan state once placed, the routing settings and the withdrawn macro
+ci-flow: slice-place top-synth
 	env LEVEL=acl_slice MODE=func CHECKPOINT=3_1_global_place.odb $(OPENROAD) flow/ci_check.tcl > $(SLICE)/logs/ci_check_func.log 2>&1 \
 		|| { cat $(SLICE)/reports/ci_check_func.txt; tail -n 20 $(SLICE)/logs/ci_check_func.log; exit 1; }
 	env LEVEL=acl_slice MODE=shift CHECKPOINT=3_1_global_place.odb $(OPENROAD) flow/ci_check.tcl > $(SLICE)/logs/ci_check_shift.log 2>&1 \
 		|| { cat $(SLICE)/reports/ci_check_shift.txt; tail -n 20 $(SLICE)/logs/ci_check_shift.log; exit 1; }
-	cat $(SLICE)/reports/ci_check_func.txt $(SLICE)/reports/ci_check_shift.txt
+	env LEVEL=acl_slice $(OPENROAD) flow/ci_floorplan.tcl > $(SLICE)/logs/ci_floorplan.log 2>&1 \
+		|| { cat $(SLICE)/reports/ci_floorplan.txt; tail -n 20 $(SLICE)/logs/ci_floorplan.log; exit 1; }
+	cat $(SLICE)/reports/ci_check_func.txt $(SLICE)/reports/ci_check_shift.txt $(SLICE)/reports/ci_floorplan.txt
+
+# Each check above must fail on a bad input planted in a copy under build/selftest
+check-selftest: slice-place top-synth
+	bash scripts/check_selftest.sh
+
+pictures: slice-place top-place
+	env LEVEL=acl_slice $(OPENROAD) flow/picture.tcl > $(SLICE)/logs/picture.log 2>&1 || { tail -n 20 $(SLICE)/logs/picture.log; exit 1; }
+	env LEVEL=acl_top $(OPENROAD) flow/picture.tcl > $(TOP)/logs/picture.log 2>&1 || { tail -n 20 $(TOP)/logs/picture.log; exit 1; }
+	ls -l $(SLICE)/reports/place.png $(TOP)/reports/place.png
 
 # Sign-off
 # The machine's signoff command is the project's sign-off; each partial run gets its own folder.

@@ -2,11 +2,14 @@
 source flow/common.tcl
 set mode $::env(MODE)
 set checkpoint $::env(CHECKPOINT)
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$out/$checkpoint"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level.$mode.sdc"}]
+set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$out/reports/ci_check_$mode.txt"}]
 read_libs
-read_db $out/$checkpoint
+read_db $database
 source $kit_dir/rc/set_rc.tcl
 set failures {}
-set report [open $out/reports/ci_check_$mode.txt w]
+set report [open $report_file w]
 
 proc verdict {name problems} {
   global failures report
@@ -23,7 +26,7 @@ proc verdict {name problems} {
 
 # Constraints
 # Any STA message while the SDC is read means a name that matches nothing or a command that was dropped.
-tee -variable sdc_log -quiet "read_sdc constraints/$level.$mode.sdc"
+tee -variable sdc_log -quiet "read_sdc $sdc"
 verdict "sdc names ($mode)" [regexp -all -inline {\[(?:WARNING|ERROR) STA-\d+\][^\n]*} $sdc_log]
 
 # In shift mode the clock gates' SE is held at 1, which OpenSTA takes as a stopped clock, so the
@@ -91,7 +94,7 @@ foreach net_name {VDD VSS} {
 verdict "supplies" $problems
 
 close $report
-puts [read [open $out/reports/ci_check_$mode.txt]]
+puts [read [open $report_file]]
 if {[llength $failures]} {
   error "ci checks failed: [join $failures {, }]"
 }

@@ -58,12 +58,9 @@ proc load_checkpoint {name} {
 }
 
 proc routing_layers {} {
-  global level
-  if {$level eq "acl_top"} {
-    set_routing_layers -signal M2-M7 -clock M4-M7
-  } else {
-    set_routing_layers -signal M2-M6 -clock M4-M6
-  }
+  global level min_routing_layer max_routing_layer min_clock_layer
+  set top [dict get $max_routing_layer $level]
+  set_routing_layers -signal $min_routing_layer-$top -clock $min_clock_layer-$top
 }
 
 # Setup at the slow corner, with the SDC's derates and uncertainty

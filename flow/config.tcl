@@ -47,4 +47,15 @@ set pin_layer_horizontal M4
 
 # Placement
 set place_density 0.60
+# Global placement stops at this overflow. The top's strips surround slices and channels without
+# rows; at the default of 10% whole logic cones stayed there, and legalization then carried them
+# 150 um or more to whichever strip was nearest, splitting them.
+set place_overflow [dict create acl_slice 0.10 acl_top 0.02]
 set repair_vt_cells *_ASAP7_75t_SL
+
+# Routing
+# Signals use M2 and up (M1 only for pin access). The slice stops at M6 so that M7 over it is free for
+# the top's wires.
+set min_routing_layer M2
+set max_routing_layer [dict create acl_slice M6 acl_top M7]
+set min_clock_layer M4

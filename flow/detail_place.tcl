@@ -4,8 +4,56 @@ load_checkpoint 3_1_global_place.odb
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
-repair_design
+# Global placement and the repair leave some cells where there are no rows: over the macros, and at
+# the top in the channels. Each such cell goes to the nearest point of the row areas first, so that
+# the legalizer has only local moves to make.
+proc move_to_rows {} {
+  set block [ord::get_db_block]
+  set boxes [lmap row [$block getRows] {
+    set box [$row getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  set areas {}
+  foreach box [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $boxes]]] {
+    lassign [lindex $areas end] x0 y0 x1 y1
+    if {[llength $areas] && $x0 == [lindex $box 0] && $x1 == [lindex $box 2] && $y1 == [lindex $box 1]} {
+      lset areas end 3 [lindex $box 3]
+    } else {
+      lappend areas $box
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box getDX] [$box getDY]] x y width height
+    set best {}
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      set new_x [expr {min(max($x, $x0), $x1 - $width)}]
+      set new_y [expr {min(max($y, $y0), $y1 - $height)}]
+      set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $new_x $new_y]
+      }
+    }
+    if {[lindex $best 0] > 0} {
+      $inst setLocation [lindex $best 1] [lindex $best 2]
+      incr moved
+    }
+  }
+  puts "placement: $moved cells moved onto the row areas"
+}
 
+repair_design
+move_to_rows
+detailed_placement
+
+# Cells moved to the strips leave long wires behind, so we repair and legalize once more. Further
+# rounds halved the moved buffers each time but cost setup slack, so we stop here.
+estimate_parasitics -placement
+repair_design
+move_to_rows
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -40,4 +88,3 @@ sta::redirect_file_end
 
 global_connect
 write_db $out/3_place.odb
-save_image -resolution 0.1 $out/reports/place.png

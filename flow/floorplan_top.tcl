@@ -61,8 +61,11 @@ foreach inst $slices {
 
 # Rows only in the strips
 # The channels and the space over the slices carry wires only: the south row's pins face the middle
-# channel and are reached on M7 from the strips. The placers treat ground without rows as full, so
-# beside the slice rows each row stops at the west strip, a halo short of the slices.
+# channel and are reached on M7 from the north strip. The placers treat ground without rows as full,
+# so beside the slices each row stops at the west strip, a halo short of them.
+# The south strip keeps rows only under the first column, beside the APB pins. Along its whole length
+# it drew the logic of the south row, whose pins lie as far from it as from the north strip, and
+# the placer split those cones between the two strips, 300 um apart.
 set halo 1.0
 set slice_x_low [tcl::mathfunc::min {*}[lmap inst $slices { [$inst getBBox] xMin }]]
 set slice_y_low [tcl::mathfunc::min {*}[lmap inst $slices { [$inst getBBox] yMin }]]
@@ -70,22 +73,22 @@ set slice_y_high [tcl::mathfunc::max {*}[lmap inst $slices { [$inst getBBox] yMa
 set row_site [[lindex [$block getRows] 0] getSite]
 set site_width [$row_site getWidth]
 set west_sites [expr {($slice_x_low - [um $halo] - [um $margin]) / $site_width}]
-set cut 0
+set apb_end [expr {$slice_x0 + $slice_width}]
+set south_sites [expr {([um $apb_end] - [um $margin]) / $site_width}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $slice_y_low - [um $halo] || [$box yMin] >= $slice_y_high + [um $halo]} continue
+  if {[$box yMin] >= $slice_y_high + [um $halo]} continue
+  set sites [expr {[$box yMax] <= $slice_y_low - [um $halo] ? $south_sites : $west_sites}]
   set name [$row getName]
   set origin [$row getOrigin]
   set orient [$row getOrient]
   odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $row_site {*}$origin $orient HORIZONTAL $west_sites $site_width
-  incr cut
+  odb::dbRow_create $block $name $row_site {*}$origin $orient HORIZONTAL $sites $site_width
 }
-puts "floorplan: $cut rows end at the west strip"
 
 # Pins
 # Node fetch ports on the north edge above their slice columns; key, result, clock and core reset
-# on the west; APB, its clock and reset, and the test ports on the south.
+# on the west; APB, its clock and reset, and the test ports on the south, along the south strip's rows.
 for {set port 0} {$port < 4} {incr port} {
   set x [expr {$slice_x0 + $port * ($slice_width + $channel)}]
   set names [lmap pin [get_ports nf${port}_*] { get_full_name $pin }]
@@ -94,7 +97,7 @@ for {set port 0} {$port < 4} {incr port} {
 set west_names [lmap pin [get_ports {clk rst_n key_* result_*}] { get_full_name $pin }]
 set_io_pin_constraint -pin_names $west_names -region left:*
 set south_names [lmap pin [get_ports {pclk presetn apb_* scan_* test_mode}] { get_full_name $pin }]
-set_io_pin_constraint -pin_names $south_names -region bottom:*
+set_io_pin_constraint -pin_names $south_names -region bottom:0-$apb_end
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
 # Taps
@@ -127,8 +130,8 @@ write_db $out/2_floorplan.odb
 
 # Report
 set handle [open $out/reports/floorplan.txt w]
-puts $handle [format "die %.3f x %.3f um; west strip %.1f um, north strip %.1f um, south strip %.1f um, channels %.1f um" \
-  $width $height $west_strip $north_strip $south_strip $channel]
+puts $handle [format "die %.3f x %.3f um; west strip %.1f um, north strip %.1f um, south strip %.1f x %.1f um, channels %.1f um" \
+  $width $height $west_strip $north_strip $south_strip $apb_end $channel]
 foreach inst $slices {
   set box [$inst getBBox]
   puts $handle [format "%-20s %-3s %8.3f %8.3f" [$inst getName] [$inst getOrient] \

@@ -7,7 +7,7 @@ set_dont_use $dont_use_cells
 remove_buffers
 buffer_ports
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -overflow [dict get $place_overflow $level]
 estimate_parasitics -placement
 report_timing_summary $out/reports/global_place_timing.txt
 
