@@ -646,6 +646,7 @@ resource, or states that their order is free.
      - ``key_ready`` falls. Every key already accepted completes and gives its
        result.
    * - An APB reset during an access or a commit
-     - The access is cut on the bus. The core completes a handshake it has already
-       seen, a commit included, and the slave starts no new handshake until it sees
-       the acknowledge low.
+     - The access is cut on the bus. The core completes an access it has already
+       taken, a commit included, without acknowledging it once the request has
+       dropped. The slave starts no new handshake until it sees the acknowledge
+       low.

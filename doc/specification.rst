@@ -319,21 +319,28 @@ All slice pins are on its north edge, 605 in all.
        pointer of field f in bits 8f+7:8f), and the credit pulses ``key_credit``,
        ``context_credit``, ``slot_credit``
    * - Result
-     - ``result_valid``, ``result_ready``, ``result_hit``, ``result_rule[7:0]``,
-       ``result_action[7:0]`` (meaningful on a hit), ``result_error``,
-       ``result_tag[15:0]``, ``result_set``
+     - ``result_valid``, ``result_ready`` (from a register in the top),
+       ``result_hit``, ``result_rule[7:0]``, ``result_action[7:0]`` (meaningful on a
+       hit), ``result_error``, ``result_tag[15:0]``, ``result_set``
    * - Request
-     - ``req_valid``, ``req_ready`` (the port arbiter's grant in the same cycle),
-       ``req_addr[31:0]``, ``req_slot[5:0]``
+     - ``req_valid``, ``req_ready`` (from a register in the top), ``req_addr[31:0]``,
+       ``req_slot[5:0]``
    * - Response
      - ``rsp_valid``, ``rsp_slot[5:0]``, ``rsp_data[255:0]``, ``rsp_last``,
        ``rsp_error``, with no ready, and the count pulses ``rsp_dropped`` and
        ``rsp_fault``
    * - Configuration
-     - ``cfg_valid``, ``cfg_action``, ``cfg_addr[7:0]``, ``cfg_index[2:0]``,
-       ``cfg_data[63:0]``, ``cfg_ack``, and ``bank_limit[5:0]``
+     - ``cfg_valid`` (a chunk is offered on its rising edge), ``cfg_action``,
+       ``cfg_addr[7:0]``, ``cfg_index[2:0]``, ``cfg_data[63:0]``, ``cfg_ack`` (a
+       one-cycle pulse per chunk), and ``bank_limit[5:0]``
    * - Test
      - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+
+The slice's outputs are registers, and ``cfg_ack`` is the OR of two. Its inputs come
+from registers in the top. Only ``key_valid`` passes one gate on the way, and the
+response inputs pass the crossbar's select. No signal goes from a slice to the top
+and back in the same cycle, so a path between a slice and the top has its cycle for
+the wire.
 
 
 Top
@@ -348,15 +355,16 @@ Top
      - Contents
    * - Key dispatch (``acl_key_dispatch``)
      - west
-     - key input register with skid, rule-set sampling, per-slice credits,
-       round-robin dispatch, order FIFO of slice numbers
+     - key input register with skid, rule-set and root-pointer sampling,
+       per-slice credits, target slice register, order FIFO of slice numbers
    * - Result merge (``acl_result_merge``)
      - west
-     - result taken in order-FIFO order, default action, result register with skid
+     - result landing register per slice, merge register in order-FIFO order,
+       default action, result register with skid
    * - Request arbiter (``acl_request_arbiter``)
      - north
-     - one per port, round-robin over the slices mapped to it, port request register
-       with a two-entry skid
+     - request landing register per slice, one arbiter per port, round-robin over
+       the slices mapped to it, port request register with a two-entry skid
    * - Response crossbar (``acl_response_crossbar``)
      - north
      - port input registers with skid, routing by ID bits 8:6, a slice held for both
@@ -366,39 +374,60 @@ Top
      - APB on ``pclk``, synchronized status, request/acknowledge handshake into ``clk``
    * - Configuration (``acl_config``)
      - south
-     - registers, counters, keys in flight per rule set, 512-bit staging buffer,
-       commit sequencer and the slice configuration bus
+     - access copy, registers, counters, keys in flight per rule set, 512-bit
+       staging buffer, commit sequencer and the slice configuration bus with its
+       register stages
 
 Key dispatch
 ------------
 
 The key input register accepts a key while ENABLE is set and its skid is empty. The
-rule-set select is sampled in the cycle the key is accepted and stays with the key.
-For each slice the top keeps three credit counters: free contexts (starting at 12),
-free slots (starting at NUM_SLOTS) and the intake (starting at 1). A key may go to a
-slice that has at least one context, at least four slots and its intake free, and
-among such slices the top picks round-robin, starting after the last one served.
-Dispatch moves the key from the key register into the slice input register in one
-cycle, over a key bus shared by all slices that carries the key, its set and that
-set's four root pointers. The slice number goes into the order FIFO, which is 96
-deep so that every context of every slice fits.
+rule-set select is sampled in the cycle the key is accepted, and the four root
+pointers of that set are stored with the key, in the skid entry too. For each slice
+the top keeps three credit counters: free contexts (starting at 12), free slots
+(starting at NUM_SLOTS) and the intake (starting at 1). The credit pulses from the
+slices are registered once before they count. A key may go to a slice that has at
+least one context, at least four slots and its intake free, and among such slices
+the top picks round-robin, starting after the last one served.
+
+The pick is made one cycle ahead. From the credits of the next cycle, with this
+cycle's dispatch and returned credits counted, the top chooses the next target slice
+and holds it in a register. Dispatch moves the key from the key register into the
+slice input register in one cycle, over a key bus shared by all slices that carries
+the key, its set and the four root pointers. The bus comes straight from the key
+register, and each slice's ``key_valid`` is the AND of the key register's valid and
+the slice's target bit. The slice number goes into the order FIFO, which is 104 deep.
+That holds the 12 contexts of every slice and one more result per slice in the
+result landing registers.
 
 Result merge
 ------------
 
-The result merge takes a result only from the slice at the head of the order FIFO,
-so results leave in key order whatever the slices' speeds. On a miss or an error it
-fills in the default action of the key's set. The result register with its skid
-drives ``result_*``, so ``result_ready`` low holds the engine back through the
-slices' contexts and the dispatch credits without losing anything.
+Each slice's result first lands in a one-entry register of its own in the top. The
+slice's ``result_ready`` is a register that says the landing register will be empty
+in the next cycle. The merge takes a result only from the landing register of the
+slice at the head of the order FIFO, so results leave in key order whatever the
+slices' speeds. It moves that result into the merge register through a plain
+multiplexer. Between the merge register and the result register, it fills in the
+default action of the key's set on a miss or an error. The result register with its
+skid drives ``result_*``, so ``result_ready`` low holds the engine back through the
+slices' contexts and the dispatch credits without losing anything. A result takes
+three cycles from the slice's result register to ``result_valid``.
 
 Request arbiter and response crossbar
 -------------------------------------
 
-Each port's arbiter serves, round-robin, the slices that PORT_MAP gives to that port
-and that have a request waiting. The grant is the slice's ``req_ready`` in the same
-cycle, and the request moves into the port request register, whose ID is
-{slice, slot}.
+Each slice has a one-entry request landing register in the top. The slice's
+``req_ready`` is a register that says the landing register will be empty in the next
+cycle, so no grant travels from the top to the slice and back in one cycle. A
+request that arrives from the slice is either taken by its port's arbiter in that
+cycle or stored in the landing register. Each port's arbiter serves, round-robin,
+the slices that PORT_MAP gives to that port, each with its landed request or else
+the request arriving from it. A slice's landed request always goes before its next
+one, since the slice sends no request while its landing register is full. The taken
+request moves into the port request register, whose ID is {slice, slot}. On an idle
+engine the arbiter takes each request in the cycle it arrives, so the landing
+register adds no latency.
 
 On the response side every port has an input register with a skid. The beat at the
 head of a port goes to slice ID[8:6]. A slice takes one beat per cycle and has no
@@ -564,14 +593,36 @@ synchronized into ``clk``, the acknowledge level comes back through another
 synchronizer, and address, write data and read data are held stable while either is
 up. The configuration registers, counters and staging buffer live on ``clk``.
 
+When the ``clk`` side sees the synchronized request rise, it first copies the
+address, write data and write flag from the ``pclk`` registers into its own. This
+copy is the only path from the ``pclk`` registers, and it has no logic. The access
+itself, a register write, a read or the start of a commit, runs from the copy in the
+next cycle, and the read data are registered there. The acknowledge rises one cycle
+later, or at the end of a commit. Every effect of an access on ``clk`` therefore
+starts from ``clk`` registers. The DRAINED copy changes to the new selection at the
+same edge at which the acknowledge of a RULESET write rises, and both cross into
+``pclk`` through equal synchronizers. A STATUS read that starts after the write has
+ended therefore shows DRAINED for the new selection. A request that drops before the ``clk`` side has
+acknowledged it was cut by an APB reset. The access still completes but is not
+acknowledged.
+
 The commit sequencer splits the data into 64-bit chunks on the slice configuration
 bus. A root node is eight chunks, one per root macro (node bits 64m+63:64m to macro
 m). An action word is four chunks sent in order 0 to 3. A slice assembles the first
-three in a 192-bit register and writes the whole word with the fourth. The sequencer
-drives each chunk to all slices with a ``cfg_valid`` per slice, holds a slice's
-``cfg_valid`` until that slice's ``cfg_ack``, and moves on to the next chunk once
-every slice has taken the current one. A slice acknowledges a root chunk, and the
-last action chunk, only once the data is in its SRAM. A slice busy with walks takes
+three in a 192-bit register and writes the whole word with the fourth. The bus
+passes two register stages on its way from the south strip to the slices, and each
+slice's ``cfg_ack`` passes two on its way back. BANK_LIMIT, PORT_MAP and the default
+actions reach their users through one register stage.
+
+Because of these stages, a slice takes a chunk on the rising edge of ``cfg_valid``
+rather than on its level. The sequencer raises ``cfg_valid`` with the chunk and holds
+both until it has seen a ``cfg_ack`` pulse from all eight slices. It then drops
+``cfg_valid`` and keeps it low for six cycles, the round trip of four stages and two
+more, before it raises it for the next chunk. A slice keeps a chunk pending from the
+edge until it has used it, and then sends one ``cfg_ack`` pulse. It acknowledges a
+root chunk, and the last action chunk, only once the data is in its SRAM, and the
+first three action chunks once they are in the assembly register. A slice busy with
+walks takes
 a root chunk in the next store cycle without a level-2 read and an action chunk in
 the next cycle without a leaf write. The commit's APB access ends only when all eight
 slices have acknowledged its last chunk, so the next access, which may rewrite the
@@ -634,9 +685,10 @@ The wait is counted from when the core has left reset with ``nfP_rsp_ready`` hig
 holds the old responses back for its whole length. The wait is not needed when the
 fabric's ports were reset together with the engine.
 
-An APB reset alone cuts the access in progress. The core completes a handshake it
-has already seen, including a commit, and the APB side treats the core as in reset
-until its synchronized status has arrived. The exact port behaviour after each reset
+An APB reset alone cuts the access in progress. The core completes an access it has
+already copied, including a commit, but does not acknowledge it once the request has
+dropped. The APB side treats the core as in reset until its synchronized status has
+arrived. The exact port behaviour after each reset
 is in the interface specification, section Resets.
 
 
@@ -693,7 +745,8 @@ crossing. ``pclk`` runs at 100 MHz, asynchronous to ``clk``, and drives only the
 slave in the south strip. The only crossings are the APB handshake, the STATUS bits
 and the core-in-reset flag, each through ``acl_sync`` (two flops), and the two reset
 synchronizers. Multi-bit data crossing with the handshake is stable while the request
-or acknowledge is up. In ``shift`` mode both clocks run at 100 MHz.
+or acknowledge is up. The ``clk`` side copies the access into its own registers before
+using it, so the held access crosses register to register. In ``shift`` mode both clocks run at 100 MHz.
 
 Setup is timed at SS, 0.63 V, 100 C with OCV, and hold at SS and FF. The setup
 uncertainty is 30 ps on ``clk`` and 300 ps on ``pclk``, and hold uncertainty is 8 ps.
@@ -872,9 +925,12 @@ root-loop path is recorded in ``runs/``.
 
 The second path is the response unit's last beat. It carries seven 32-bit compares,
 the count with the beat-0 partial count and a 32-bit add into the bypass in one
-cycle, and the 5-cycle limit leaves no stage to split it. The top's long wires (the
-key bus to the far slices and the crossbar lanes to the south row) each have a full
-cycle between registers and are repeated on M7.
+cycle, and the 5-cycle limit leaves no stage to split it. The top's long wires each
+have a full cycle between registers and are repeated on M7. These are the key bus to
+the far slices, the crossbar lanes to the south row, the ready and landing registers
+of the request and result paths, and the stages of the configuration bus. A request
+still meets its port's arbiter in the cycle it arrives from the slice, which keeps
+the first request in cycle 8 on an idle engine.
 
 
 Sign-off

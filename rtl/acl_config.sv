@@ -1,7 +1,8 @@
 // Configuration on the core clock: serves the register accesses that the APB slave hands over
 // through the request/acknowledge handshake, counts dropped and error responses and the keys in
-// flight of each rule set, and runs root and action commits. A commit sends the staging buffer
-// to all slices in 64-bit chunks and moves to the next chunk only when every slice has acknowledged.
+// flight of each rule set, and runs root and action commits. An access is first copied from the APB
+// registers into our own, and everything it does starts from that copy. A commit sends the staging
+// buffer to all slices in 64-bit chunks over a pipelined bus, one chunk per rising edge of cfg_valid.
 module acl_config
   import acl_pkg::*;
 (
@@ -31,7 +32,7 @@ module acl_config
   output logic                                      idle,
   output logic                                      drained,
 
-  output logic [NUM_SLICES-1:0]                     cfg_valid,
+  output logic                                      cfg_valid,
   output logic                                      cfg_action,
   output logic [7:0]                                cfg_addr,
   output logic [2:0]                                cfg_index,
@@ -57,26 +58,51 @@ module acl_config
   localparam int IN_FLIGHT_BITS = 7;
   localparam int COUNTER_BITS = 16;
 
-  typedef enum logic [1:0] {
+  // Slice bus
+  localparam int BUS_STAGES = 2;
+  localparam int BUS_BITS = 1 + 8 + 3 + CFG_DATA_BITS;
+  localparam int GAP_CYCLES = 2 * BUS_STAGES + 2;
+
+  typedef enum logic [2:0] {
     STATE_IDLE,
-    STATE_COMMIT,
+    STATE_ACCESS,
+    STATE_REPLY,
+    STATE_CHUNK,
+    STATE_GAP,
     STATE_ACKNOWLEDGED
   } state_t;
 
   state_t                                   state;
   logic                                     request;
+  logic                                     capture;
+  logic [9:0]                               access_address;
+  logic                                     access_write;
+  logic [31:0]                              access_data;
   logic                                     access;
   logic                                     write_strobe;
   logic                                     commit_start;
   logic                                     abandoned;
-  logic                                     chunk_done;
-  logic                                     last_chunk;
-  logic                                     next_chunk;
-  logic [2:0]                               chunk_index;
-  logic                                     chunk_clock;
+  logic                                     keep;
+  logic                                     gap_end;
+  logic [LIMIT_BITS-1:0]                    bank_limit_register;
+  logic [2*NUM_SLICES-1:0]                  port_map_register;
+  logic [1:0][ACTION_BITS-1:0]              default_action_register;
   logic [31:0]                              read_value;
   logic [STAGE_WORDS-1:0][31:0]             staging;
   logic [STAGE_CHUNKS-1:0][CFG_DATA_BITS-1:0] staging_chunks;
+  logic                                     chunk_valid;
+  logic                                     chunk_action;
+  logic [7:0]                               chunk_addr;
+  logic [2:0]                               chunk_index;
+  logic [CFG_DATA_BITS-1:0]                 chunk_data;
+  logic [2:0]                               next_index;
+  logic                                     chunk_load;
+  logic                                     chunk_clock;
+  logic [NUM_SLICES-1:0]                    acked;
+  logic [NUM_SLICES-1:0]                    chunk_acks;
+  logic                                     chunk_done;
+  logic                                     last_chunk;
+  logic [$clog2(GAP_CYCLES)-1:0]            gap_count;
   logic [NUM_SLICES-1:0]                    dropped_pulses;
   logic [NUM_SLICES-1:0]                    fault_pulses;
   logic [COUNTER_BITS-1:0]                  dropped_count;
@@ -91,34 +117,56 @@ module acl_config
     .out(request)
   );
 
-  assign access = (state == STATE_IDLE) & request;
-  assign write_strobe = access & apb_write;
-  assign commit_start = write_strobe & ((apb_address == ADDRESS_ROOT_COMMIT) | (apb_address == ADDRESS_ACTION_COMMIT));
+  // Access copy
+  // The APB registers are read only here, register to register, when the synchronized request
+  // rises. Their two clk cycles of settling are a timing exception, so nothing else may use them.
+  assign capture = (state == STATE_IDLE) & request;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      access_address <= apb_address;
+      access_write <= apb_write;
+      access_data <= apb_write_data;
+    end
+  end
+
+  assign access = state == STATE_ACCESS;
+  assign write_strobe = access & access_write;
+  assign commit_start = write_strobe & ((access_address == ADDRESS_ROOT_COMMIT) | (access_address == ADDRESS_ACTION_COMMIT));
 
   // Registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable <= 1'b0;
       select <= 1'b0;
-      bank_limit <= LIMIT_BITS'(8);
-      port_map <= 16'hFA50;
+      bank_limit_register <= LIMIT_BITS'(8);
+      port_map_register <= 16'hFA50;
       root_pointers <= '0;
-      default_action <= '0;
+      default_action_register <= '0;
     end else if (write_strobe) begin
-      case (apb_address)
-        ADDRESS_CTRL: enable <= apb_write_data[0];
-        ADDRESS_RULESET: select <= apb_write_data[0];
-        ADDRESS_BANK_LIMIT: bank_limit <= apb_write_data[LIMIT_BITS-1:0];
-        ADDRESS_PORT_MAP: port_map <= apb_write_data[2*NUM_SLICES-1:0];
-        ADDRESS_DEFAULT_ACTION: default_action[0] <= apb_write_data[ACTION_BITS-1:0];
-        ADDRESS_DEFAULT_ACTION + 10'd1: default_action[1] <= apb_write_data[ACTION_BITS-1:0];
+      case (access_address)
+        ADDRESS_CTRL: enable <= access_data[0];
+        ADDRESS_RULESET: select <= access_data[0];
+        ADDRESS_BANK_LIMIT: bank_limit_register <= access_data[LIMIT_BITS-1:0];
+        ADDRESS_PORT_MAP: port_map_register <= access_data[2*NUM_SLICES-1:0];
+        ADDRESS_DEFAULT_ACTION: default_action_register[0] <= access_data[ACTION_BITS-1:0];
+        ADDRESS_DEFAULT_ACTION + 10'd1: default_action_register[1] <= access_data[ACTION_BITS-1:0];
         default: begin
-          if (apb_address[9:3] == ADDRESS_ROOT_POINTER[9:3]) begin
-            root_pointers[apb_address[2]][ROOT_ADDR_BITS*apb_address[1:0] +: ROOT_ADDR_BITS] <= apb_write_data[ROOT_ADDR_BITS-1:0];
+          if (access_address[9:3] == ADDRESS_ROOT_POINTER[9:3]) begin
+            root_pointers[access_address[2]][ROOT_ADDR_BITS*access_address[1:0] +: ROOT_ADDR_BITS] <= access_data[ROOT_ADDR_BITS-1:0];
           end
         end
       endcase
     end
+  end
+
+  // Copies for distant users
+  // Bank limit, port map and default actions are quasi-static, so one register stage on the way to
+  // the slices, the arbiters and the result merge delays a write by a cycle that software cannot see.
+  always_ff @(posedge clk) begin
+    bank_limit <= bank_limit_register;
+    port_map <= port_map_register;
+    default_action <= default_action_register;
   end
 
   // Staging buffer, one clock gate per word
@@ -128,32 +176,33 @@ module acl_config
 
     acl_clock_gate u_stage_gate (
       .clk(clk),
-      .enable(write_strobe & (apb_address == ADDRESS_STAGE + 10'(i))),
+      .enable(write_strobe & (access_address == ADDRESS_STAGE + 10'(i))),
       .scan_en(scan_en),
       .gated_clk(stage_clock)
     );
 
     always_ff @(posedge stage_clock) begin
-      stage_word <= apb_write_data;
+      stage_word <= access_data;
     end
 
     assign staging[i] = stage_word;
   end
 
+  // Read data
   always_comb begin
     read_value = '0;
-    case (apb_address)
+    case (access_address)
       ADDRESS_CTRL: read_value[0] = enable;
       ADDRESS_RULESET: read_value[0] = select;
       ADDRESS_DROPPED: read_value[COUNTER_BITS-1:0] = dropped_count;
       ADDRESS_FABRIC_ERRORS: read_value[COUNTER_BITS-1:0] = fault_count;
-      ADDRESS_BANK_LIMIT: read_value[LIMIT_BITS-1:0] = bank_limit;
-      ADDRESS_PORT_MAP: read_value[2*NUM_SLICES-1:0] = port_map;
-      ADDRESS_DEFAULT_ACTION: read_value[ACTION_BITS-1:0] = default_action[0];
-      ADDRESS_DEFAULT_ACTION + 10'd1: read_value[ACTION_BITS-1:0] = default_action[1];
+      ADDRESS_BANK_LIMIT: read_value[LIMIT_BITS-1:0] = bank_limit_register;
+      ADDRESS_PORT_MAP: read_value[2*NUM_SLICES-1:0] = port_map_register;
+      ADDRESS_DEFAULT_ACTION: read_value[ACTION_BITS-1:0] = default_action_register[0];
+      ADDRESS_DEFAULT_ACTION + 10'd1: read_value[ACTION_BITS-1:0] = default_action_register[1];
       default: begin
-        if (apb_address[9:3] == ADDRESS_ROOT_POINTER[9:3]) begin
-          read_value[ROOT_ADDR_BITS-1:0] = root_pointers[apb_address[2]][ROOT_ADDR_BITS*apb_address[1:0] +: ROOT_ADDR_BITS];
+        if (access_address[9:3] == ADDRESS_ROOT_POINTER[9:3]) begin
+          read_value[ROOT_ADDR_BITS-1:0] = root_pointers[access_address[2]][ROOT_ADDR_BITS*access_address[1:0] +: ROOT_ADDR_BITS];
         end
       end
     endcase
@@ -166,43 +215,61 @@ module acl_config
   end
 
   // Handshake and commit sequence
-  assign chunk_done = (cfg_valid & ~cfg_ack) == '0;
-  assign last_chunk = cfg_index == (cfg_action ? 3'd3 : 3'd7);
+  assign chunk_done = (acked | chunk_acks) == '1;
+  assign last_chunk = chunk_index == (chunk_action ? 3'd3 : 3'd7);
 
-  // A request that drops during a commit was abandoned by an APB reset. We finish the commit
-  // without acknowledging it, so a later request is never answered by this acknowledge.
+  // A request that drops before we acknowledge it was abandoned by an APB reset. We finish the
+  // access without acknowledging it, so a later request is never answered by this acknowledge.
+  assign keep = !abandoned & request;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
       apb_acknowledge <= 1'b0;
       abandoned <= 1'b0;
-      cfg_valid <= '0;
+      chunk_valid <= 1'b0;
+      acked <= '0;
+      gap_count <= '0;
     end else begin
+      abandoned <= (state != STATE_IDLE) & (abandoned | !request);
       case (state)
         STATE_IDLE: begin
-          if (commit_start) begin
-            state <= STATE_COMMIT;
-            abandoned <= 1'b0;
-            cfg_valid <= '1;
-          end else if (request) begin
-            state <= STATE_ACKNOWLEDGED;
-            apb_acknowledge <= 1'b1;
+          if (capture) begin
+            state <= STATE_ACCESS;
           end
         end
-        STATE_COMMIT: begin
-          abandoned <= abandoned | !request;
-          if (!chunk_done) begin
-            cfg_valid <= cfg_valid & ~cfg_ack;
-          end else if (!last_chunk) begin
-            cfg_valid <= '1;
+        STATE_ACCESS: begin
+          if (commit_start) begin
+            state <= STATE_CHUNK;
+            chunk_valid <= 1'b1;
+            acked <= '0;
           end else begin
-            cfg_valid <= '0;
-            if (abandoned | !request) begin
-              state <= STATE_IDLE;
+            state <= STATE_REPLY;
+          end
+        end
+        STATE_REPLY: begin
+          state <= keep ? STATE_ACKNOWLEDGED : STATE_IDLE;
+          apb_acknowledge <= keep;
+        end
+        STATE_CHUNK: begin
+          acked <= acked | chunk_acks;
+          if (chunk_done) begin
+            chunk_valid <= 1'b0;
+            gap_count <= '0;
+            if (!last_chunk) begin
+              state <= STATE_GAP;
             end else begin
-              state <= STATE_ACKNOWLEDGED;
-              apb_acknowledge <= 1'b1;
+              state <= keep ? STATE_ACKNOWLEDGED : STATE_IDLE;
+              apb_acknowledge <= keep;
             end
+          end
+        end
+        STATE_GAP: begin
+          gap_count <= gap_count + 1'b1;
+          if (gap_end) begin
+            state <= STATE_CHUNK;
+            chunk_valid <= 1'b1;
+            acked <= '0;
           end
         end
         default: begin
@@ -215,34 +282,83 @@ module acl_config
     end
   end
 
+  // Chunk registers
   assign staging_chunks = staging;
-
-  assign next_chunk = (state == STATE_COMMIT) & chunk_done & !last_chunk;
-  assign chunk_index = commit_start ? 3'd0 : cfg_index + 1'b1;
+  assign gap_end = (state == STATE_GAP) & (gap_count == $bits(gap_count)'(GAP_CYCLES - 1));
+  assign chunk_load = commit_start | gap_end;
+  assign next_index = commit_start ? 3'd0 : chunk_index + 1'b1;
 
   always_ff @(posedge clk) begin
     if (commit_start) begin
-      cfg_action <= apb_address == ADDRESS_ACTION_COMMIT;
-      cfg_addr <= (apb_address == ADDRESS_ACTION_COMMIT) ? {4'd0, apb_write_data[3:0]} : apb_write_data[7:0];
+      chunk_action <= access_address == ADDRESS_ACTION_COMMIT;
+      chunk_addr <= (access_address == ADDRESS_ACTION_COMMIT) ? {4'd0, access_data[3:0]} : access_data[7:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (commit_start | next_chunk) begin
-      cfg_index <= chunk_index;
+    if (chunk_load) begin
+      chunk_index <= next_index;
     end
   end
 
   acl_clock_gate u_chunk_gate (
     .clk(clk),
-    .enable(commit_start | next_chunk),
+    .enable(chunk_load),
     .scan_en(scan_en),
     .gated_clk(chunk_clock)
   );
 
   always_ff @(posedge chunk_clock) begin
-    cfg_data <= staging_chunks[chunk_index];
+    chunk_data <= staging_chunks[next_index];
   end
+
+  // Bus stages
+  // The bus and the acknowledges each pass two register stages across the die. Only the sequencer's
+  // gap between chunks and its wait for every acknowledge pace the bus, so the stages need no flow
+  // control. A stage's data registers load one cycle after those of the stage before.
+  logic [BUS_STAGES:0]                 stage_valid;
+  logic [BUS_STAGES:0]                 stage_load;
+  logic [BUS_STAGES:0][BUS_BITS-1:0]   stage_bus;
+  logic [BUS_STAGES:0][NUM_SLICES-1:0] stage_acks;
+
+  assign stage_valid[0] = chunk_valid;
+  assign stage_load[0] = chunk_load;
+  assign stage_bus[0] = {chunk_action, chunk_addr, chunk_index, chunk_data};
+  assign stage_acks[0] = cfg_ack;
+
+  for (genvar k = 1; k <= BUS_STAGES; k++) begin : gen_bus_stage
+    logic                bus_clock;
+    logic [BUS_BITS-1:0] bus;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_valid[k] <= 1'b0;
+        stage_load[k] <= 1'b0;
+        stage_acks[k] <= '0;
+      end else begin
+        stage_valid[k] <= stage_valid[k-1];
+        stage_load[k] <= stage_load[k-1];
+        stage_acks[k] <= stage_acks[k-1];
+      end
+    end
+
+    acl_clock_gate u_bus_gate (
+      .clk(clk),
+      .enable(stage_load[k]),
+      .scan_en(scan_en),
+      .gated_clk(bus_clock)
+    );
+
+    always_ff @(posedge bus_clock) begin
+      bus <= stage_bus[k-1];
+    end
+
+    assign stage_bus[k] = bus;
+  end
+
+  assign cfg_valid = stage_valid[BUS_STAGES];
+  assign {cfg_action, cfg_addr, cfg_index, cfg_data} = stage_bus[BUS_STAGES];
+  assign chunk_acks = stage_acks[BUS_STAGES];
 
   // Dropped and error responses
   always_ff @(posedge clk) begin
@@ -261,7 +377,7 @@ module acl_config
   ) u_dropped_counter (
     .clk(clk),
     .rst_n(rst_n),
-    .clear(write_strobe & (apb_address == ADDRESS_DROPPED)),
+    .clear(write_strobe & (access_address == ADDRESS_DROPPED)),
     .events(dropped_pulses),
     .count(dropped_count)
   );
@@ -272,7 +388,7 @@ module acl_config
   ) u_fault_counter (
     .clk(clk),
     .rst_n(rst_n),
-    .clear(write_strobe & (apb_address == ADDRESS_FABRIC_ERRORS)),
+    .clear(write_strobe & (access_address == ADDRESS_FABRIC_ERRORS)),
     .events(fault_pulses),
     .count(fault_count)
   );
@@ -288,6 +404,8 @@ module acl_config
     end
   end
 
+  // DRAINED changes in the cycle the acknowledge of a RULESET write rises, and both reach pclk
+  // through equal synchronizers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle <= 1'b1;

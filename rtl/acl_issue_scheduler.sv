@@ -144,8 +144,8 @@ module acl_issue_scheduler
   end
 
   // Oldest eligible slot
-  // The pick and the register's data do not wait for req_ready, which arrives late from the port
-  // arbiter; only the register enable and the slot state updates use it.
+  // The pick and the register's data do not wait for req_ready, which arrives late over the top's
+  // wires; only the register enable and the slot state updates use it.
   logic [NUM_SLOTS-1:0] eligible;
   logic [NUM_SLOTS-1:0] pick;
   logic [INDEX_BITS-1:0] pick_index;

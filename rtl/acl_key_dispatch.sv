@@ -1,7 +1,8 @@
-// Key dispatch: takes keys into the key register, samples the rule-set select with each key and
-// hands the key to the next slice, in round-robin order, that has an intake credit, a key context
-// and four walk slots. The slice number of every dispatched key goes into the order FIFO, from
-// which the result merge takes results in key order.
+// Key dispatch: takes keys into the key register with the rule-set select and that set's four
+// root pointers, and hands each key to a target slice chosen one cycle ahead. The target is the next
+// slice, in round-robin order, that will have an intake credit, a key context and four walk slots
+// after this cycle's dispatch and returned credits. The slice number of every dispatched key goes
+// into the order FIFO, from which the result merge takes results in key order.
 module acl_key_dispatch
   import acl_pkg::*;
 (
@@ -31,21 +32,33 @@ module acl_key_dispatch
   output logic [SLICE_BITS-1:0]                     order_head_slice
 );
 
+  localparam int ROOT_BITS = NUM_FIELDS * ROOT_ADDR_BITS;
   localparam int CONTEXT_COUNT_BITS = $clog2(NUM_CONTEXTS + 1);
   localparam int SLOT_COUNT_BITS = $clog2(NUM_SLOTS + 1);
 
-  logic                                         key_held;
-  logic                                         dispatch;
-  logic [NUM_SLICES-1:0]                        eligible;
-  logic [NUM_SLICES-1:0]                        grant;
-  logic [SLICE_BITS-1:0]                        grant_slice;
+  logic                                          key_held;
+  logic                                          dispatch;
+  logic [NUM_SLICES-1:0]                         target;
+  logic [NUM_SLICES-1:0]                         target_next;
+  logic [SLICE_BITS-1:0]                         target_slice;
+  logic [NUM_SLICES-1:0]                         after_last;
+  logic [NUM_SLICES-1:0]                         after_next;
+  logic [NUM_SLICES-1:0]                         eligible_next;
+  logic [NUM_SLICES-1:0]                         candidates;
+  logic [NUM_SLICES-1:0]                         key_returns;
+  logic [NUM_SLICES-1:0]                         context_returns;
+  logic [NUM_SLICES-1:0]                         slot_returns;
   logic [NUM_SLICES-1:0][CONTEXT_COUNT_BITS-1:0] context_credits;
+  logic [NUM_SLICES-1:0][CONTEXT_COUNT_BITS-1:0] context_next;
   logic [NUM_SLICES-1:0][SLOT_COUNT_BITS-1:0]    slot_credits;
-  logic [NUM_SLICES-1:0]                        intake_credits;
+  logic [NUM_SLICES-1:0][SLOT_COUNT_BITS-1:0]    slot_next;
+  logic [NUM_SLICES-1:0]                         intake_credits;
+  logic [NUM_SLICES-1:0]                         intake_next;
 
   // Key register with skid
+  // The root pointers of the sampled set travel with the key, so the key bus carries registers only.
   acl_skid_buffer #(
-    .WIDTH(KEY_BITS + 1)
+    .WIDTH(ROOT_BITS + 1 + KEY_BITS)
   ) u_key_register (
     .clk(clk),
     .rst_n(rst_port_n),
@@ -53,46 +66,51 @@ module acl_key_dispatch
     .enable(enable),
     .in_valid(key_valid),
     .in_ready(key_ready),
-    .in_data({select, key_data}),
+    .in_data({root_pointers[select], select, key_data}),
     .out_valid(key_held),
     .out_ready(dispatch),
-    .out_data({slice_key_set, slice_key_data})
+    .out_data({slice_key_root, slice_key_set, slice_key_data})
   );
 
   assign key_accepted = key_valid & key_ready;
-  assign slice_key_root = root_pointers[slice_key_set];
 
-  // Slice choice
-  always_comb begin
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      eligible[s] = intake_credits[s] & (context_credits[s] != '0) & (slot_credits[s] >= SLOT_COUNT_BITS'(NUM_FIELDS));
-    end
-  end
-
-  assign dispatch = key_held & (eligible != '0);
-
-  acl_round_robin #(
-    .WIDTH(NUM_SLICES)
-  ) u_slice_choice (
-    .clk(clk),
-    .rst_n(rst_n),
-    .request(eligible),
-    .advance(dispatch),
-    .grant(grant)
-  );
-
-  assign slice_key_valid = dispatch ? grant : '0;
+  // Dispatch to the target
+  assign dispatch = key_held & (target != '0);
+  assign slice_key_valid = {NUM_SLICES{key_held}} & target;
 
   always_comb begin
-    grant_slice = '0;
+    target_slice = '0;
     for (int s = 0; s < NUM_SLICES; s++) begin
-      if (grant[s]) begin
-        grant_slice = SLICE_BITS'(s);
+      if (target[s]) begin
+        target_slice = SLICE_BITS'(s);
       end
     end
   end
 
+  // Returned credits
+  // The pulses come from registers in the slices across the die, so we register them before use.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_returns <= '0;
+      context_returns <= '0;
+      slot_returns <= '0;
+    end else begin
+      key_returns <= slice_key_credit;
+      context_returns <= slice_context_credit;
+      slot_returns <= slice_slot_credit;
+    end
+  end
+
   // Credits per slice
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      context_next[s] = context_credits[s] - CONTEXT_COUNT_BITS'(slice_key_valid[s]) + CONTEXT_COUNT_BITS'(context_returns[s]);
+      slot_next[s] = slot_credits[s] - (slice_key_valid[s] ? SLOT_COUNT_BITS'(NUM_FIELDS) : '0) + SLOT_COUNT_BITS'(slot_returns[s]);
+      intake_next[s] = (intake_credits[s] & !slice_key_valid[s]) | key_returns[s];
+      eligible_next[s] = intake_next[s] & (context_next[s] != '0) & (slot_next[s] >= SLOT_COUNT_BITS'(NUM_FIELDS));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < NUM_SLICES; s++) begin
@@ -101,11 +119,25 @@ module acl_key_dispatch
         intake_credits[s] <= 1'b1;
       end
     end else begin
-      for (int s = 0; s < NUM_SLICES; s++) begin
-        context_credits[s] <= context_credits[s] - CONTEXT_COUNT_BITS'(slice_key_valid[s]) + CONTEXT_COUNT_BITS'(slice_context_credit[s]);
-        slot_credits[s] <= slot_credits[s] - (slice_key_valid[s] ? SLOT_COUNT_BITS'(NUM_FIELDS) : '0) + SLOT_COUNT_BITS'(slice_slot_credit[s]);
-        intake_credits[s] <= (intake_credits[s] & !slice_key_valid[s]) | slice_key_credit[s];
-      end
+      context_credits <= context_next;
+      slot_credits <= slot_next;
+      intake_credits <= intake_next;
+    end
+  end
+
+  // Next target
+  // Round robin over the slices eligible next cycle, starting after the one served last.
+  assign after_next = dispatch ? ~((target << 1) - 1'b1) : after_last;
+  assign candidates = eligible_next & after_next;
+  assign target_next = (candidates != '0) ? candidates & ~(candidates - 1'b1) : eligible_next & ~(eligible_next - 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after_last <= '1;
+      target <= '0;
+    end else begin
+      after_last <= after_next;
+      target <= target_next;
     end
   end
 
@@ -114,7 +146,7 @@ module acl_key_dispatch
     .clk(clk),
     .rst_n(rst_n),
     .push(dispatch),
-    .push_slice(grant_slice),
+    .push_slice(target_slice),
     .pop(order_pop),
     .head_valid(order_head_valid),
     .head_slice(order_head_slice)

@@ -1,8 +1,9 @@
-// Slice numbers of dispatched keys, oldest at the head register
+// Slice numbers of dispatched keys, oldest at the head register. A slice holds up to NUM_CONTEXTS
+// keys and the top one more result in its landing register, so the depth covers both.
 module acl_order_fifo
   import acl_pkg::*;
 #(
-  parameter int DEPTH = NUM_SLICES * NUM_CONTEXTS
+  parameter int DEPTH = NUM_SLICES * (NUM_CONTEXTS + 1)
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

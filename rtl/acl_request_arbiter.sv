@@ -1,6 +1,7 @@
 // Request arbiter of one fabric port: round-robin over the slices that the port map gives this
-// port. The grant is the slice's ready in the same cycle, and the port request register has a
-// skid entry so the grant depends only on registers.
+// port. Each slice offers the request in its landing register or, with the landing register empty,
+// the request arriving from the slice, so an idle engine loses no cycle. The port request register
+// has a skid entry, so its ready is a register.
 module acl_request_arbiter
   import acl_pkg::*;
 #(
@@ -13,7 +14,7 @@ module acl_request_arbiter
   input  logic [2*NUM_SLICES-1:0]             port_map,
 
   input  logic [NUM_SLICES-1:0]               slice_req_valid,
-  output logic [NUM_SLICES-1:0]               slice_req_ready,
+  output logic [NUM_SLICES-1:0]               slice_grant,
   input  logic [NUM_SLICES-1:0][ADDR_BITS-1:0] slice_req_addr,
   input  logic [NUM_SLICES-1:0][SLOT_BITS-1:0] slice_req_slot,
 
@@ -48,7 +49,7 @@ module acl_request_arbiter
     .grant(grant)
   );
 
-  assign slice_req_ready = room ? grant : '0;
+  assign slice_grant = room ? grant : '0;
 
   // One-hot request select
   always_comb begin

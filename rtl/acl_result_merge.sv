@@ -1,6 +1,7 @@
-// Result merge: takes the result of the slice at the head of the order FIFO, so results leave
-// in key order, and puts the rule set's default action on a miss or an error. The result register
-// has a skid entry so the slices see a registered ready.
+// Result merge: each slice's result lands in a register of its own in the top, and the slice's
+// ready is that register being free next cycle, so it is a register too. The landed result of the
+// slice at the head of the order FIFO moves into the merge register, which keeps results in key
+// order. Between the merge register and the result register the default action is filled in.
 module acl_result_merge
   import acl_pkg::*;
 (
@@ -35,39 +36,86 @@ module acl_result_merge
 
   localparam int RESULT_WIDTH = 1 + 1 + RULE_BITS + ACTION_BITS + 1 + TAG_BITS;
 
-  logic                   room;
-  logic                   head_result_valid;
-  logic                   head_hit;
-  logic [RULE_BITS-1:0]   head_rule;
-  logic [ACTION_BITS-1:0] head_action;
-  logic                   head_error;
-  logic [TAG_BITS-1:0]    head_tag;
-  logic                   head_set;
-  logic                   hit;
-  logic [RULE_BITS-1:0]   rule;
-  logic [ACTION_BITS-1:0] action;
-  logic                   result_set;
+  logic [NUM_SLICES-1:0]                   landed;
+  logic [NUM_SLICES-1:0][RESULT_WIDTH-1:0] landed_result;
+  logic [NUM_SLICES-1:0]                   taken;
+  logic                                    merge_free;
+  logic                                    merge_valid;
+  logic                                    merge_clock;
+  logic                                    merge_set;
+  logic                                    merge_hit;
+  logic [RULE_BITS-1:0]                    merge_rule;
+  logic [ACTION_BITS-1:0]                  merge_action;
+  logic                                    merge_error;
+  logic [TAG_BITS-1:0]                     merge_tag;
+  logic                                    room;
+  logic                                    hit;
+  logic [RULE_BITS-1:0]                    rule;
+  logic [ACTION_BITS-1:0]                  action;
+  logic                                    result_set;
 
-  // Head slice
-  always_comb begin
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      slice_result_ready[s] = order_head_valid & room & (order_head_slice == SLICE_BITS'(s));
+  // Landing registers
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : gen_landing
+    logic                    arriving;
+    logic                    landed_next;
+    logic                    landing_clock;
+    logic [RESULT_WIDTH-1:0] landing_data;
+
+    assign arriving = slice_result_valid[s] & slice_result_ready[s];
+    assign taken[s] = landed[s] & order_head_valid & merge_free & (order_head_slice == SLICE_BITS'(s));
+    assign landed_next = (landed[s] | arriving) & !taken[s];
+
+    always_ff @(posedge clk) begin
+      if (!rst_port_n) begin
+        landed[s] <= 1'b0;
+        slice_result_ready[s] <= 1'b0;
+      end else begin
+        landed[s] <= landed_next;
+        slice_result_ready[s] <= !landed_next;
+      end
+    end
+
+    acl_clock_gate u_landing_gate (
+      .clk(clk),
+      .enable(arriving),
+      .scan_en(scan_en),
+      .gated_clk(landing_clock)
+    );
+
+    always_ff @(posedge landing_clock) begin
+      landing_data <= {slice_result_set[s], slice_result_hit[s], slice_result_rule[s], slice_result_action[s], slice_result_error[s], slice_result_tag[s]};
+    end
+
+    assign landed_result[s] = landing_data;
+  end
+
+  // Merge register
+  assign merge_free = !merge_valid | room;
+  assign order_pop = order_head_valid & landed[order_head_slice] & merge_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_port_n) begin
+      merge_valid <= 1'b0;
+    end else if (merge_free) begin
+      merge_valid <= order_pop;
     end
   end
 
-  assign head_result_valid = order_head_valid & slice_result_valid[order_head_slice];
-  assign head_hit = slice_result_hit[order_head_slice];
-  assign head_rule = slice_result_rule[order_head_slice];
-  assign head_action = slice_result_action[order_head_slice];
-  assign head_error = slice_result_error[order_head_slice];
-  assign head_tag = slice_result_tag[order_head_slice];
-  assign head_set = slice_result_set[order_head_slice];
-  assign order_pop = head_result_valid & room;
+  acl_clock_gate u_merge_gate (
+    .clk(clk),
+    .enable(order_pop),
+    .scan_en(scan_en),
+    .gated_clk(merge_clock)
+  );
+
+  always_ff @(posedge merge_clock) begin
+    {merge_set, merge_hit, merge_rule, merge_action, merge_error, merge_tag} <= landed_result[order_head_slice];
+  end
 
   // Miss and error take the default action
-  assign hit = head_hit & !head_error;
-  assign rule = hit ? head_rule : '0;
-  assign action = hit ? head_action : default_action[head_set];
+  assign hit = merge_hit & !merge_error;
+  assign rule = hit ? merge_rule : '0;
+  assign action = hit ? merge_action : default_action[merge_set];
 
   // Result register with skid
   acl_skid_buffer #(
@@ -77,9 +125,9 @@ module acl_result_merge
     .rst_n(rst_port_n),
     .scan_en(scan_en),
     .enable(1'b1),
-    .in_valid(head_result_valid),
+    .in_valid(merge_valid),
     .in_ready(room),
-    .in_data({head_set, hit, rule, action, head_error, head_tag}),
+    .in_data({merge_set, hit, rule, action, merge_error, merge_tag}),
     .out_valid(result_valid),
     .out_ready(result_ready),
     .out_data({result_set, result_hit, result_rule, result_action, result_error, result_tag})

@@ -70,22 +70,31 @@ module acl_slice
   assign rst_slice_n = test_mode ? rst_n : rst_register_n;
 
   // Configuration chunks
-  // Both acknowledges come from registers, so the chunk is still offered in the acknowledge cycle;
-  // it is masked there to avoid taking it twice.
-  logic cfg_take;
+  // The top holds a chunk on the bus until every slice has acknowledged it, and the bus reaches us
+  // through register stages, so we take a chunk on the rising edge of cfg_valid and keep it pending
+  // until the root walk or the bitmap merge has used it. The acknowledge is a one-cycle pulse.
+  logic cfg_previous;
+  logic cfg_pending;
   logic root_cfg_done;
   logic action_cfg_done;
   logic action_ack;
 
-  assign cfg_take = cfg_valid && !cfg_ack;
-  assign cfg_ack = root_cfg_done || action_ack;
-
   always_ff @(posedge clk) begin
-    if (!rst_slice_n)
+    if (!rst_slice_n) begin
+      cfg_previous <= 1'b0;
+      cfg_pending <= 1'b0;
       action_ack <= 1'b0;
-    else
+    end else begin
+      cfg_previous <= cfg_valid;
       action_ack <= action_cfg_done;
+      if (cfg_valid && !cfg_previous)
+        cfg_pending <= 1'b1;
+      else if (root_cfg_done || action_cfg_done)
+        cfg_pending <= 1'b0;
+    end
   end
+
+  assign cfg_ack = root_cfg_done || action_ack;
 
   // Key intake
   logic [CONTEXT_BITS-1:0] alloc_context;
@@ -137,7 +146,7 @@ module acl_slice
     .walk_root(walk_root),
     .walk_context(walk_context),
     .walk_field(walk_field),
-    .cfg_valid(cfg_take && !cfg_action),
+    .cfg_valid(cfg_pending && !cfg_action),
     .cfg_addr(cfg_addr),
     .cfg_index(cfg_index),
     .cfg_data(cfg_data),
@@ -328,7 +337,7 @@ module acl_slice
     .leaf_write(leaf_write),
     .leaf_write_addr(leaf_write_addr),
     .leaf_write_data(leaf_write_data),
-    .cfg_valid(cfg_take && cfg_action),
+    .cfg_valid(cfg_pending && cfg_action),
     .cfg_word(cfg_addr[3:0]),
     .cfg_index(cfg_index[1:0]),
     .cfg_data(cfg_data),

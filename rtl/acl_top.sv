@@ -106,7 +106,7 @@ module acl_top
   logic [31:0]                     apb_write_data;
   logic                            apb_acknowledge;
   logic [31:0]                     apb_read_data;
-  logic [NUM_SLICES-1:0]           cfg_valid;
+  logic                            cfg_valid;
   logic                            cfg_action;
   logic [7:0]                      cfg_addr;
   logic [2:0]                      cfg_index;
@@ -141,6 +141,11 @@ module acl_top
   logic [NUM_SLICES-1:0]                 slice_req_ready;
   logic [NUM_SLICES-1:0][ADDR_BITS-1:0]  slice_req_addr;
   logic [NUM_SLICES-1:0][SLOT_BITS-1:0]  slice_req_slot;
+  logic [NUM_SLICES-1:0]                 request_landed;
+  logic [NUM_SLICES-1:0]                 request_taken;
+  logic [NUM_SLICES-1:0]                 offer_valid;
+  logic [NUM_SLICES-1:0][ADDR_BITS-1:0]  offer_addr;
+  logic [NUM_SLICES-1:0][SLOT_BITS-1:0]  offer_slot;
   logic [NUM_PORTS-1:0][NUM_SLICES-1:0]  port_grant;
   logic [NUM_SLICES-1:0]                 slice_rsp_valid;
   logic [NUM_SLICES-1:0][SLOT_BITS-1:0]  slice_rsp_slot;
@@ -339,6 +344,47 @@ module acl_top
   assign port_rsp_last[3] = nf3_rsp_last;
   assign port_rsp_error[3] = nf3_rsp_error;
 
+  // Request landing registers
+  // A slice's request is taken by its port's arbiter in the cycle it arrives or waits here. The
+  // slice's ready says that this register will be free next cycle, so it comes from a register and
+  // no grant makes the round trip to the slice and back in one cycle.
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : gen_request_landing
+    logic                 arriving;
+    logic                 landed_next;
+    logic                 landing_clock;
+    logic [ADDR_BITS-1:0] landed_addr;
+    logic [SLOT_BITS-1:0] landed_slot;
+
+    assign arriving = slice_req_valid[s] & slice_req_ready[s];
+    assign landed_next = (request_landed[s] | arriving) & !request_taken[s];
+
+    always_ff @(posedge clk) begin
+      if (!rst_port_n) begin
+        request_landed[s] <= 1'b0;
+        slice_req_ready[s] <= 1'b0;
+      end else begin
+        request_landed[s] <= landed_next;
+        slice_req_ready[s] <= !landed_next;
+      end
+    end
+
+    acl_clock_gate u_landing_gate (
+      .clk(clk),
+      .enable(arriving),
+      .scan_en(scan_en),
+      .gated_clk(landing_clock)
+    );
+
+    always_ff @(posedge landing_clock) begin
+      landed_addr <= slice_req_addr[s];
+      landed_slot <= slice_req_slot[s];
+    end
+
+    assign offer_valid[s] = request_landed[s] | arriving;
+    assign offer_addr[s] = request_landed[s] ? landed_addr : slice_req_addr[s];
+    assign offer_slot[s] = request_landed[s] ? landed_slot : slice_req_slot[s];
+  end
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_port
     acl_request_arbiter #(
       .PORT(p)
@@ -348,10 +394,10 @@ module acl_top
       .rst_port_n(rst_port_n),
       .scan_en(scan_en),
       .port_map(port_map),
-      .slice_req_valid(slice_req_valid),
-      .slice_req_ready(port_grant[p]),
-      .slice_req_addr(slice_req_addr),
-      .slice_req_slot(slice_req_slot),
+      .slice_req_valid(offer_valid),
+      .slice_grant(port_grant[p]),
+      .slice_req_addr(offer_addr),
+      .slice_req_slot(offer_slot),
       .req_valid(port_req_valid[p]),
       .req_ready(port_req_ready[p]),
       .req_addr(port_req_addr[p]),
@@ -359,11 +405,11 @@ module acl_top
     );
   end
 
-  // The port map gives each slice one port, so at most one arbiter grants a slice
+  // The port map gives each slice one port, so at most one arbiter takes a slice's request
   always_comb begin
-    slice_req_ready = '0;
+    request_taken = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      slice_req_ready |= port_grant[p];
+      request_taken |= port_grant[p];
     end
   end
 
@@ -416,7 +462,7 @@ module acl_top
       .rsp_error(slice_rsp_error[s]),
       .rsp_dropped(slice_rsp_dropped[s]),
       .rsp_fault(slice_rsp_fault[s]),
-      .cfg_valid(cfg_valid[s]),
+      .cfg_valid(cfg_valid),
       .cfg_action(cfg_action),
       .cfg_addr(cfg_addr),
       .cfg_index(cfg_index),
