@@ -34,5 +34,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties the top's own outputs low"
 
+# Each slice counts in the top's power and drop with its own sign-off run's power, SRAMs at
+# 5 mW each included; the tool takes that by default for a hardened block and fails when the
+# slice's run is missing, so no figure is typed in here.
 [power]
 workload = "test=workload"
