@@ -135,9 +135,9 @@ top-synth: kit
 		"$(SYNTH_SCRIPTS) $(KIT) $(call rtl_inputs,acl_top)" "$(TOP)/1_synth.v" \
 		env LEVEL=acl_top $(YOSYS) flow/synth.tcl
 
-# The routed slice's views replace the early abstract before the top is floorplanned; for early
-# work on the abstract alone, run with -o top-slice-views after make top-early-views.
-top-floorplan: top-synth slice-abstract top-slice-views
+# The routed slice's views are the top's before it is floorplanned; for early work on the abstract
+# alone, run with -o top-slice-views after make top-early-views.
+top-floorplan: top-synth top-slice-views
 	$(STAGE) 2_floorplan $(TOP)/logs/2_floorplan.log \
 		"$(PNR_SCRIPTS) flow/floorplan_top.tcl flow/scan_replace.tcl $(KIT) $(SLICE_VIEWS) $(TOP)/1_synth.v" \
 		"$(TOP)/2_floorplan.odb" \
@@ -173,9 +173,10 @@ top-early-views: slice-abstract
 
 # The top's back end. Once the slice is routed, its hand-off views take the place of the early
 # abstract in the folder that the flow reads (top-slice-views), so the tree and the routes of the top
-# are built against the routed slice's timing and clock latency.
+# are built against the routed slice's timing and clock latency. The copies count among the stage's
+# inputs, so a later run of slice-abstract, which writes the same folder, brings the copy back.
 top-slice-views: slice-views
-	$(STAGE) slice_views $(TOP)/logs/slice_views.log "$(SLICE_FINAL_VIEWS)" "$(SLICE_VIEWS)" \
+	$(STAGE) slice_views $(TOP)/logs/slice_views.log "$(SLICE_FINAL_VIEWS) $(SLICE_VIEWS)" "$(SLICE_VIEWS)" \
 		cp $(SLICE)/views/acl_slice.lef $(SLICE)/views/acl_slice_slow.lib $(SLICE)/views/acl_slice_fast.lib $(SLICE)/abstract/
 
 top-scan: top-place
@@ -186,7 +187,7 @@ top-scan: top-place
 
 top-cts: top-scan
 	$(STAGE) 4_cts $(TOP)/logs/4_cts.log \
-		"$(PNR_SCRIPTS) flow/cts_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/3_scan.odb" \
+		"$(PNR_SCRIPTS) flow/cts_top.tcl flow/clock_trunk_top.tcl flow/clock_balance_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/3_scan.odb" \
 		"$(TOP)/4_cts.odb" \
 		env LEVEL=acl_top $(OPENROAD) flow/cts_top.tcl
 

@@ -84,3 +84,10 @@ set_input_delay {*}$core -max 400 [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$core -max 400 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+
+# Scan inputs in functional mode
+# With scan_en held at 0 no scan flop takes its SI input, so no register captures a scan input in
+# this mode. The slices' views keep their scan-input arcs in every mode, so those paths are taken
+# out of setup here; the shift SDC times them, and their hold checks stay. The flat timing check
+# shows that no setup path from scan_in[*] is left once the slices' netlists are read.
+set_false_path -setup -from [get_ports scan_in[*]]

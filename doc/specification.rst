@@ -763,8 +763,17 @@ using it, so the held access crosses register to register. In ``shift`` mode bot
 
 Setup is timed at SS, 0.63 V, 100 C with OCV, and hold at SS and FF. The setup
 uncertainty is 30 ps on ``clk`` and 300 ps on ``pclk``, and hold uncertainty is 8 ps.
-The top's clock tree treats each slice's ``clk`` pin as a sink with that slice's own
-insertion delay.
+The top's clock tree is built in three parts. A hand-placed H-tree of BUFx16f repeaters,
+fed from a root buffer beside the ``clk`` pin, runs along the north strip to the middle
+column channel and from there to eight nodes, one in the strip above each slice's
+``clk`` pin. Each node drives its slice's pin and a tap, below which the tree builder
+grows the local tree of the top's registers around that node and a tree under every
+clock gate. Last, every leaf net whose registers come out early gets BUFx12 stages ahead
+of its driver, up to the 95th percentile of the registers' arrivals, and each slice's
+branch gets the stages that put its registers (the pin's arrival plus the mean of the
+slice views' shortest and longest clock tree paths) at the top registers' mean. The
+stock tree builder, given the whole net, put the clock gates and the slices on one
+macro tree and left 634 ps of skew.
 
 
 Scan, clock gating and threshold voltage
@@ -776,6 +785,13 @@ Slice s uses bits 4s+3 to 4s and the top's chains bits 35 to 32. The scan ports 
 declared in the RTL and the outputs tied low until the chains are stitched. Reset
 synchronizers are bypassed in ``test_mode``, and no chain ends on a synchronizer's
 first stage.
+
+In ``func`` mode ``scan_en`` is held at 0, so no scan flop takes its SI input and no
+register captures ``scan_in``. The slices' timing views keep their scan-input arcs in
+every mode, so the top's functional constraints take setup paths from ``scan_in`` out.
+Their hold checks stay, and the shift constraints time them at the shift rate. The
+project's flat timing check reads the slices' netlists and fails if a setup path from
+``scan_in`` is left once that exception is removed.
 
 Clock gates are ICGs (``ICGx1_ASAP7_75t_L`` behind ``acl_clock_gate``) with the test
 enable on ``scan_en``. Each SRAM's clock is gated by its chip enable.
@@ -851,14 +867,16 @@ fabric ports, which take 1,248 pins on the north edge. Column p holds slices 2p
 (north row) and 2p+1 (south row), under port p's pins, so with the default port map
 each port's crossbar lane runs straight down its own column. The west strip holds key
 dispatch and result merge beside the key and result pins, and the south strip the
-APB logic and the test ports. All slice pins face north. The north row's pins face
+APB logic, the scan enables and the top's own chains. All slice pins face north. The north row's pins face
 the north strip, and buses to the south row run on M7 over the north-row slices and
 drop into the middle channel onto the south row's pins.
 
 The channels have rows, so the landing registers of the south row and the repeaters of
 the long wires can sit next to the pins they serve. Soft blockages keep ordinary
-logic out of them, because logic placed in the middle channel pulled every port's
-response bus down over every north-row slice and overflowed M7 there. Each port's
+logic out of the channels between the columns. The middle channel's rows run on into
+the west strip and stay open, so the configuration and merge logic can sit beside the
+south row's pins. With the middle channel blocked as well, that logic was drawn apart
+into the north and south strips and placed timing fell from -0.54 to -1.30 ns. Each port's
 arbiter reads the landing registers of all eight slices, and the placer first put
 all four arbiters in one cluster in the middle of the north strip. A few registers of
 each arbiter are therefore fixed above its own column, and the landing and ready flags
@@ -883,9 +901,16 @@ of each column's slices next to their request pins.
    * - APB
      - ``pclk``, ``presetn``, ``apb_*``
      - south
+   * - Slice chains, column p
+     - ``scan_in[8p+7:8p]``, ``scan_out[8p+7:8p]``
+     - north
    * - Test
-     - ``scan_en``, ``test_mode``, ``scan_in[35:0]``, ``scan_out[35:0]``
+     - ``scan_en``, ``test_mode``, ``scan_in[35:32]``, ``scan_out[35:32]``
      - south
+
+A slice's chains have their ports on the north edge above its column, because every
+slice pin faces north. From the south strip, the chains of the far columns took more
+than a period to reach their ports.
 
 Power grid and IR drop
 ----------------------

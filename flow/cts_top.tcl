@@ -11,15 +11,15 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Tree
-# Large LVT buffers keep the insertion delay short. The SRAM clock pins sit behind the clock
-# gates of their wrappers, so the tree reaches them through those gates like any gated register.
-# The top's registers lie in strips and channels around the slices, where no buffer can stand. The
-# tree's buffers follow every long wire at 60 um, and clusters stay within 40 um, so that the
-# legalizer does not carry a branch point across a slice.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -balance_levels -distance_between_buffers 60 \
-  -sink_clustering_max_diameter 40
+# The trunk is our own; the tree builder grows the local trees below its taps and under every clock
+# gate, and the leaf balance then lines them up with each other and with the slices.
+source flow/clock_trunk_top.tcl
 detailed_placement
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable
+detailed_placement
+source flow/clock_balance_top.tcl
 
 # Port budgets follow the tree
 # The SDC measures the mean clock arrival once the tree is marked as built, so we read it again.
@@ -34,10 +34,10 @@ report_timing_summary $out/reports/cts_before_repair_timing.txt
 set setup_margin 10
 set hold_margin 15
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-# The tree still leaves several hundred ps of skew between gated and free branches, so hold repair
-# is capped at a tenth more buffers. When it reaches the cap (RSZ-0060) the stage goes on, and the
-# summary below gives the hold slack that is left.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10} message]} {
+# Should hold repair run out of buffers (RSZ-0060), the stage goes on and the summary below gives
+# the hold slack that is left.
+# The scan chains' shift paths need several thousand hold buffers, more than the default cap.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 40} message]} {
   puts "hold repair stopped: $message"
 }
 detailed_placement

@@ -95,7 +95,26 @@ foreach line [split $listing \n] {
   }
 }
 
-set passed [expr {$setup >= 0 && $hold >= 0 && $unannotated == 0}]
-puts [format "flat timing %s %s: %s setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps), %d loaded nets without parasitics" \
-  $mode $corner [expr {$passed ? "PASS" : "FAIL"}] $setup $setup_tns $hold $hold_tns $unannotated]
+# Scan inputs in functional mode
+# The functional SDC takes setup paths from scan_in[*] out on the grounds that scan_en at 0
+# deselects every SI input. OpenSTA keeps the SI checks whatever the enable, so with that exception
+# removed, every path from a scan input must end on an SI pin whose flop has SE held at 0.
+set scan_paths 0
+set scan_live 0
+if {$mode eq "func"} {
+  unset_path_exceptions -setup -from [get_ports scan_in[*]]
+  foreach path_end [find_timing_paths -from [get_ports scan_in[*]] -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+    incr scan_paths
+    set name [get_full_name [$path_end pin]]
+    set enable [get_pins -quiet [regsub {/SI$} $name /SE]]
+    if {![string match */SI $name] || $enable eq "" || [sta::pin_sim_logic_value $enable] ne "0"} {
+      incr scan_live
+      puts "scan input reaches $name with no enable held at 0"
+    }
+  }
+}
+
+set passed [expr {$setup >= 0 && $hold >= 0 && $unannotated == 0 && $scan_live == 0}]
+puts [format "flat timing %s %s: %s setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps), %d loaded nets without parasitics, %d of %d setup paths from scan inputs live" \
+  $mode $corner [expr {$passed ? "PASS" : "FAIL"}] $setup $setup_tns $hold $hold_tns $unannotated $scan_live $scan_paths]
 exit [expr {$passed ? 0 : 1}]

@@ -45,10 +45,16 @@ source $kit_dir/rc/make_tracks.tcl
 # Root macros
 # Macro m holds boundaries 2m and 2m+1, and pair m/2 compares them in its channel. Each pair faces
 # its pins inward (MY on the west, R0 on the east) across the channel; the two rows of two pairs
-# abut and sit flush with the south-west corner, so no short tapless rows are left beside them.
+# sit flush with the south-west corner, so no short tapless rows are left beside them.
 # The gap between the pairs takes the child count and the address add.
 set pair_channel 10.0
 set pair_gap 10.0
+
+# The macros' M4 obstruction covers their whole outline and counts as wide metal (0.072 um spacing),
+# while their lowest pin lies 0.048 um above the bottom edge. Abutting rows would break the rule at
+# every pin next to the row below, so the rows stand eight cell rows apart. That gap is a whole
+# number of M4 tracks, so the upper row's pins stay on track, and the halos leave no row in it.
+set row_gap [expr {8 * $row_height}]
 set root_macros [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
   set inst
@@ -67,7 +73,7 @@ foreach inst $root_macros {
   set index [macro_index $inst]
   set pair [expr {$index / 2}]
   set x [expr {$core_x0 + ($pair % 2) * $pair_pitch}]
-  set y [expr {$core_y0 + ($pair / 2) * $macro_height}]
+  set y [expr {$core_y0 + ($pair / 2) * ($macro_height + $row_gap)}]
   if {$index % 2 == 0} {
     $inst setOrient MY
   } else {
@@ -78,7 +84,7 @@ foreach inst $root_macros {
   $inst setPlacementStatus FIRM
 }
 set root_width [expr {2 * $pair_pitch - $pair_gap}]
-set root_height [expr {2 * $macro_height}]
+set root_height [expr {2 * $macro_height + $row_gap}]
 
 # Bitmap macro, south-east corner, pins to the west
 set bitmap [lindex [lmap inst [$block getInsts] {
@@ -155,11 +161,55 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_names -h
 add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
+# M5 strips along the root macros' pin edges
+# The router runs M5 over the macros and, next to their pins, dropped vias to M4 on or just beside
+# the M4 obstruction, where no via can keep the wide-metal spacing. M5 is therefore blocked from
+# 1 um inside each pin edge to 0.1 um outside it, which leaves the pins planar access on M4. The
+# strips stop at the supply straps that cross them.
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $m5} {
+        lappend m5_straps [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+}
+set m5_straps [lsort -integer -index 0 -unique $m5_straps]
+foreach inst $root_macros {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set low [expr {[$box xMax] - [um 1.0]}]
+    set high [expr {[$box xMax] + [um 0.1]}]
+  } else {
+    set low [expr {[$box xMin] - [um 0.1]}]
+    set high [expr {[$box xMin] + [um 1.0]}]
+  }
+  foreach strap $m5_straps {
+    lassign $strap strap_low strap_high
+    if {$strap_high <= $low || $strap_low >= $high} continue
+    if {$strap_low > $low} {
+      odb::dbObstruction_create $block $m5 $low [$box yMin] $strap_low [$box yMax]
+    }
+    set low [expr {max($low, $strap_high)}]
+  }
+  if {$high > $low} {
+    odb::dbObstruction_create $block $m5 $low [$box yMin] $high [$box yMax]
+  }
+}
+set m5_strips [llength [lmap obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] ne $m5} continue
+  set obstruction
+}]]
+
 # M6 band for the top's wires
-# About 40% of the slice height over the macro rows carries no slice signal on M6. The band is
-# blocked on M6 between the supply straps, which keep their pitch across it. Its edges stay in the
-# database for the abstract.
-set band_height [expr {0.40 * $height}]
+# About 42% of the slice height over the macro rows carries no slice signal on M6, so that more
+# than a third of the slice's M6 tracks stay free in the abstract. The band is blocked on M6
+# between the supply straps, which keep their pitch across it. Its edges stay in the database for
+# the abstract.
+set band_height [expr {0.42 * $height}]
 set band_low [um [expr {$core_y0 + $root_height / 2 - $band_height / 2}]]
 set band_high [um [expr {$core_y0 + $root_height / 2 + $band_height / 2}]]
 odb::dbIntProperty_create $block m6_band_low $band_low
@@ -185,6 +235,7 @@ puts $handle [format "macros %.0f um2, cells after scan %.0f um2, utilization %.
   $macro_area $cell_area [expr {100.0 * ($macro_area + $cell_area) / ($width * $height)}]]
 puts $handle [format "M6 band y %.2f to %.2f um (%.0f%% of the height)" \
   [expr {double($band_low) / $dbu}] [expr {double($band_high) / $dbu}] [expr {100.0 * ($band_high - $band_low) / $dbu / $height}]]
+puts $handle "M5 strips along the root macros' pin edges: $m5_strips"
 foreach inst [concat $root_macros [list $bitmap]] {
   set box [$inst getBBox]
   puts $handle [format "%-28s %-3s %8.3f %8.3f" [$inst getName] [$inst getOrient] \

@@ -125,11 +125,11 @@ foreach row [$block getRows] {
 }
 
 # Channel blockages
-# Soft blockages keep the global placer's logic out of the channels, so that the crossbar's slice
-# multiplexers and the other logic of the south row sit in the north strip and only their outputs
-# cross the north row on M7. With logic in the middle channel, all four ports' response buses came
-# down over every north-row slice, and M7 overflowed there. Repair buffers and the legalizer still
-# use the channel rows.
+# Soft blockages keep the global placer's logic out of the channels between the columns; repair
+# buffers and the legalizer still use their rows. The middle channel's rows run on into the west
+# strip, so they stay open along their whole length and the configuration and merge logic can sit
+# beside the south row's pins. Blocking them east of the west strip (tried) drew that logic apart
+# into the north and south strips, and placed timing fell from -0.54 to -1.30 ns.
 set core_box [$block getCoreArea]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -140,15 +140,33 @@ foreach row [$block getRows] {
 
 # Pins
 # Node fetch ports on the north edge above their slice columns; key, result, clock and core reset
-# on the west; APB, its clock and reset, and the test ports on the south, along the south strip's rows.
+# on the west; APB, its clock and reset, the scan enables and the top's own chains on the south,
+# along the south strip's rows.
+# A slice's four chains have their ports on the north edge above its column, next to the fetch
+# ports, since every slice pin faces north. From the south strip the chains of the far columns
+# took more than a period to reach their ports.
 for {set port 0} {$port < 4} {incr port} {
   set x [expr {$slice_x0 + $port * ($slice_width + $channel)}]
   set names [lmap pin [get_ports nf${port}_*] { get_full_name $pin }]
   set_io_pin_constraint -pin_names $names -region top:$x-[expr {$x + $slice_width}] -group -order
+  set chains {}
+  foreach pin [get_ports {scan_in* scan_out*}] {
+    regexp {\[(\d+)\]$} [get_full_name $pin] -> chain
+    if {$chain / 8 == $port} {
+      lappend chains [get_full_name $pin]
+    }
+  }
+  set_io_pin_constraint -pin_names $chains -region top:$x-[expr {$x + $slice_width}]
 }
 set west_names [lmap pin [get_ports {clk rst_n key_* result_*}] { get_full_name $pin }]
 set_io_pin_constraint -pin_names $west_names -region left:*
-set south_names [lmap pin [get_ports {pclk presetn apb_* scan_* test_mode}] { get_full_name $pin }]
+set south_names [lmap pin [get_ports {pclk presetn apb_* scan_en test_mode}] { get_full_name $pin }]
+foreach pin [get_ports {scan_in* scan_out*}] {
+  regexp {\[(\d+)\]$} [get_full_name $pin] -> chain
+  if {$chain >= 32} {
+    lappend south_names [get_full_name $pin]
+  }
+}
 set_io_pin_constraint -pin_names $south_names -region bottom:0-$apb_end
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 

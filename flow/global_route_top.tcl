@@ -15,7 +15,17 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-M8 -clock $min_clock_layer-M8
 set_global_routing_layer_adjustment $min_routing_layer-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
-tee -variable route_log {global_route -congestion_iterations 50 -allow_congestion \
+
+# Clock rules
+# Where a congested region remains, the router takes the non-default rule off one clock net at a
+# time and routes again; at the top that took more than half an hour without an end. The local
+# trees' nets are routed at the default width and spacing instead.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+tee -variable route_log {global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $out/reports/congestion.rpt -verbose}
 estimate_parasitics -global_routing
 report_stage_summary $out/reports/global_route_before_repair.txt
@@ -30,10 +40,9 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-# The tree still leaves several hundred ps of skew between gated and free branches, so hold repair
-# is capped at a tenth more buffers. When it reaches the cap (RSZ-0060) the stage goes on, and the
-# summary below gives the hold slack that is left.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10} message]} {
+# Should hold repair run out of buffers (RSZ-0060), the stage goes on and the summary below gives
+# the hold slack that is left.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin} message]} {
   puts "hold repair stopped: $message"
 }
 global_route -start_incremental

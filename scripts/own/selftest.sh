@@ -153,5 +153,10 @@ else
   missed=$((missed + 1))
 fi
 
+# With scan_en left free, the SI inputs are live, so the scan-input proof must find paths.
+sed '/^set_case_analysis 0 \[get_ports scan_en\]/d' constraints/acl_top.func.sdc > $scratch/acl_top.scan.sdc
+expect flat_scan "scan_en left free in the functional SDC" 'FAIL .* [1-9][0-9]* of [0-9]+ setup paths from scan inputs live' \
+  flat "$top_netlist" "$top_spef" "$flat_slice_netlist" "$slice_spef" $scratch/acl_top.scan.sdc scan
+
 echo "own selftest: $caught caught, $missed missed"
 [[ $missed -eq 0 ]]
