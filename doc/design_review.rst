@@ -118,8 +118,8 @@ names the testbench run that covers the finding, or the layout run recorded in
        its current, which uses up the slice's 1.0% share at 4 mW.
      - medium
      - The band lies over the macro rows, the slice's M6 straps cross it at their
-       usual pitch, and the band is about 40% of the slice height so that a third of
-       the M6 tracks stays free.
+       usual pitch, and the band is 42% of the slice height so that over a third of
+       the M6 tracks stays free (34.5% in the abstract, r09).
      - slice IR-drop run in ``runs/``, own measurement of free M6 tracks over each
        slice
    * - DR-12

@@ -835,7 +835,11 @@ target.
 
 The eight root macros form four facing pairs, a mirrored (MY) macro and an R0 macro
 with their pins on the inner edges and a channel between them. The pairs sit in two
-rows of two in the south-west. Each macro's two compares and its share of the
+rows of two in the south-west, 2.16 um (eight cell rows) apart. The macros' M4
+obstruction covers their whole outline and counts as wide metal, while their lowest pin
+lies 0.048 um above the bottom edge, so abutting rows broke the spacing rule at the pins.
+M5 is blocked from 1 um inside each macro's side edges to 0.1 um outside them, because
+the router otherwise dropped vias from M5 into the M4 obstruction there. Each macro's two compares and its share of the
 compare-bit register go in its pair's channel, and the child count and address add
 sit between the pairs, so the loop from the compare bits to the eight address inputs
 is short. The bitmap macro is in the south-east corner with its pins to the west,
@@ -847,9 +851,10 @@ The top needs a third of the slice's M6 tracks for its crossbar. M6 is horizonta
 the reservation is a band across the slice, placed over the macro rows, where the
 slice needs M6 least. No slice signal wire uses M6 in the band, but the slice's M6
 power straps keep their usual pitch through it. A VDD and VSS pair of 0.288 um straps
-every 4.32 um takes about a sixth of the tracks, so the band is made about 40% of the
-slice height, some 53 um. That leaves 0.40 x 5/6, a third of the slice's M6 tracks,
-free for the top. A strap-free band would instead leave the cells under it fed only
+every 4.32 um takes about a sixth of the tracks, so the band is made 42% of the slice
+height, some 57 um. That leaves 0.42 x 5/6, a little over a third of the slice's M6
+tracks, free for the top. At 40% the abstract left 33.2% (724 of 2,181), three tracks
+short. A strap-free band would instead leave the cells under it fed only
 through the M5 straps, which alone would use up the slice's drop budget.
 
 Top

@@ -161,11 +161,12 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_names -h
 add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
-# M5 strips along the root macros' pin edges
-# The router runs M5 over the macros and, next to their pins, dropped vias to M4 on or just beside
-# the M4 obstruction, where no via can keep the wide-metal spacing. M5 is therefore blocked from
-# 1 um inside each pin edge to 0.1 um outside it, which leaves the pins planar access on M4. The
-# strips stop at the supply straps that cross them.
+# M5 strips along the root macros' side edges
+# The router runs M5 over the macros and, next to their edges, dropped vias to M4 on or just
+# beside the M4 obstruction, where no via can keep the wide-metal spacing: at the pins, and where a
+# wire crossed the gap between the rows. M5 is therefore blocked from 1 um inside each side edge to
+# 0.1 um outside it, which leaves the pins planar access on M4. The strips stop at the supply straps
+# that cross them.
 set m5 [[ord::get_db_tech] findLayer M5]
 set m5_straps {}
 foreach net_name {VDD VSS} {
@@ -180,23 +181,21 @@ foreach net_name {VDD VSS} {
 set m5_straps [lsort -integer -index 0 -unique $m5_straps]
 foreach inst $root_macros {
   set box [$inst getBBox]
-  if {[$inst getOrient] eq "MY"} {
-    set low [expr {[$box xMax] - [um 1.0]}]
-    set high [expr {[$box xMax] + [um 0.1]}]
-  } else {
-    set low [expr {[$box xMin] - [um 0.1]}]
-    set high [expr {[$box xMin] + [um 1.0]}]
-  }
-  foreach strap $m5_straps {
-    lassign $strap strap_low strap_high
-    if {$strap_high <= $low || $strap_low >= $high} continue
-    if {$strap_low > $low} {
-      odb::dbObstruction_create $block $m5 $low [$box yMin] $strap_low [$box yMax]
+  set edges [list [list [expr {[$box xMin] - [um 0.1]}] [expr {[$box xMin] + [um 1.0]}]] \
+    [list [expr {[$box xMax] - [um 1.0]}] [expr {[$box xMax] + [um 0.1]}]]]
+  foreach edge $edges {
+    lassign $edge low high
+    foreach strap $m5_straps {
+      lassign $strap strap_low strap_high
+      if {$strap_high <= $low || $strap_low >= $high} continue
+      if {$strap_low > $low} {
+        odb::dbObstruction_create $block $m5 $low [$box yMin] $strap_low [$box yMax]
+      }
+      set low [expr {max($low, $strap_high)}]
     }
-    set low [expr {max($low, $strap_high)}]
-  }
-  if {$high > $low} {
-    odb::dbObstruction_create $block $m5 $low [$box yMin] $high [$box yMax]
+    if {$high > $low} {
+      odb::dbObstruction_create $block $m5 $low [$box yMin] $high [$box yMax]
+    }
   }
 }
 set m5_strips [llength [lmap obstruction [$block getObstructions] {
@@ -235,7 +234,7 @@ puts $handle [format "macros %.0f um2, cells after scan %.0f um2, utilization %.
   $macro_area $cell_area [expr {100.0 * ($macro_area + $cell_area) / ($width * $height)}]]
 puts $handle [format "M6 band y %.2f to %.2f um (%.0f%% of the height)" \
   [expr {double($band_low) / $dbu}] [expr {double($band_high) / $dbu}] [expr {100.0 * ($band_high - $band_low) / $dbu / $height}]]
-puts $handle "M5 strips along the root macros' pin edges: $m5_strips"
+puts $handle "M5 strips along the root macros' side edges: $m5_strips"
 foreach inst [concat $root_macros [list $bitmap]] {
   set box [$inst getBBox]
   puts $handle [format "%-28s %-3s %8.3f %8.3f" [$inst getName] [$inst getOrient] \

@@ -3,8 +3,8 @@ Slice macro edges and a wider M6 band
 
 The routed slice of r06 left five M4 spacing markers at the root SRAMs, and its abstract left
 33.2% of the M6 tracks free against the specification's third. Both needed a new floorplan,
-so they were fixed together and the slice was run again from the floorplan to its views
-(``make slice-views``, 4 threads, detailed route at 8).
+so they were fixed together and the slice was run twice from the floorplan to its views
+(``make slice-views``, 4 threads, detailed route at 8). The second run is the one adopted.
 
 Causes
 ------
@@ -21,8 +21,8 @@ Fixes
 
 * The macro rows stand eight cell rows (2.16 um) apart, a whole number of M4 tracks, so the
   upper row's pins stay on track and the halos leave no cell row in the gap.
-* M5 is blocked from 1 um inside each root SRAM's pin edge to 0.1 um outside it, split around
-  the supply straps (16 strips).
+* M5 is blocked from 1 um inside each root SRAM's side edges to 0.1 um outside them, split
+  around the supply straps. The first run had the strips on the pin edges only.
 * The M6 band is 0.42 of the slice height (16.83 to 73.65 um), with both edges between
   supply straps.
 
@@ -35,28 +35,39 @@ Results
    :header-rows: 1
 
    * - Stage
-     - Result
+     - First run (strips on the pin edges)
+     - Second run (strips on both side edges)
    * - Global route
-     - no overflow; slow setup -12.8 ps (TNS -0.30 ns) after repair; hold +24.7 ps slow,
-       +14.9 ps fast; 39,922 cells, 57.2%
+     - no overflow; setup -12.8 ps (TNS -0.30 ns) after repair
+     - no overflow; setup -10.5 ps (TNS -0.19 ns) after repair
    * - Detailed route
      - 4,229 s, 16.5 GB; markers 10,165, 1,470, 1,038 ... 7, 1
-   * - Timing ECO (11 SLVT swaps)
-     - slow setup +10.1 ps, TNS 0; hold +19.0 ps slow, +2.8 ps fast
-   * - Sign-off, partial (placement, lvs, electrical, slack, drc, routing)
-     - all pass except routing; setup +10.1 ps slow, +201 ps fast; hold +12.2 ps slow,
-       +2.9 ps fast (``scan_in[0]`` to a key intake register's SI)
-   * - Free M6 tracks (own check)
-     - abstract 752 of 2,181 (34.5%), layout 1,371 (62.9%)
+     - 3,187 s, 17.2 GB peak; 0 markers
+   * - Timing ECO (SLVT swaps)
+     - 11 swaps; setup +10.1 ps; hold +19.0 ps slow, +2.8 ps fast
+     - 12 swaps; setup +10.5 ps; hold +11.3 ps slow, +2.5 ps fast
+   * - Cells, utilization
+     - 39,922, 57.2%
+     - 39,882, 57.2% (cell area 4,876 um2)
 
-The one marker left is an M4 short at ``store[7]``'s east edge, which has no pins. Net
-``net6786`` crosses the gap between the rows on M4, climbs on M5 at x 98.940 um, 0.1 um inside
-the edge, and drops a via to M4 at y 59.292 um inside the obstruction::
+Fast hold is the flow's figure with ``scan_en`` free. Sign-off of the first run (placement,
+lvs, electrical, slack, drc and routing only) passed all but routing, with setup +10.1 ps at
+SS and hold +2.9 ps at FF (``scan_in[0]`` to a key intake register's SI). Its one marker was
+an M4 short at ``store[7]``'s east edge, which has no pins: net ``net6786`` crossed the gap
+between the rows on M4, climbed on M5 at x 98.940 um, 0.1 um inside the edge, and dropped a
+via into the obstruction at y 59.292 um::
 
    violation type: Short
         srcs: net:net6786 inst:root_walk.store\[7\].ram.macro
         bbox = (98.978, 59.292) on Layer M4
 
-It is the same move on a side edge without pins, so the strips now run along both side edges
-of every root SRAM. That run had not finished when this record was written. Fast hold at
-sign-off is +2.9 ps, thinner than r06's +6.8 ps. The DRC deck checked 48 of 238 windows.
+That is the same move on an edge without pins, hence the strips on both side edges in the
+second run. With the band at 0.42 of the height, the second run's abstract leaves 752 of
+2,181 M6 tracks free (34.5%) and its layout 1,365 (62.6%), both by
+``scripts/own/physical.tcl``; no slice signal wire runs in the band (1,789 M6 wire points in
+all). SLVT cells are 12 of 36,256. A whole sign-off run of the second run (``signoff run -j 4 signoff/acl_slice.toml
+--record``) says SIGNOFF PASS with 27 checks: setup +10.5 ps at SS, hold +8.7 ps at SS and
++3.0 ps at FF, IR drop 0.56%, power 54.1 mW, clock insertion 295 ps with 65 ps of skew, no
+router markers and no DRC violations. Its figures are in ``runs/signoff.csv``. A first whole
+run failed only on the pending row of the old M4 markers, under which nothing failed any more. Fast hold is thinner than r06's +6.8 ps. The DRC deck checks 48 of 238
+windows.

@@ -159,3 +159,33 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - \-
      - \-
      - 6,343
+   * - r09
+     - 5a7a55c
+     - acl_slice
+     - timing ECO, views (rows 2.16 um apart, M5 edge strips, M6 band 0.42)
+     - +10.1
+     - 0
+     - +2.8
+     - 0
+     - 1
+     - \-
+   * - r10
+     - 5a7a55c
+     - acl_top
+     - detailed placement (scan ports above the columns, r09 first-run slice views)
+     - -115.6
+     - -20.0
+     - \-
+     - \-
+     - \-
+     - 5,605
+   * - r10
+     - 5a7a55c
+     - acl_top
+     - clock tree (own trunk, r09 first-run slice views)
+     - -147.0
+     - -57.2
+     - -55
+     - \-
+     - \-
+     - 7,929
