@@ -162,13 +162,23 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
    * - r09
      - 5a7a55c
      - acl_slice
-     - timing ECO, views (rows 2.16 um apart, M5 edge strips, M6 band 0.42)
+     - timing ECO, views (rows 2.16 um apart, M5 strips at the pin edges, M6 band 0.42)
      - +10.1
      - 0
      - +2.8
      - 0
      - 1
      - \-
+   * - r09
+     - 01e5abf
+     - acl_slice
+     - whole sign-off run, SIGNOFF PASS (M5 strips at both side edges)
+     - +10.5
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 4,771
    * - r10
      - 5a7a55c
      - acl_top
