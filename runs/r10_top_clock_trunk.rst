@@ -104,9 +104,11 @@ Results
      - 66,975
 
 On the views of r09's first run the mean insertion delay is 782 ps at the slow corner and 511 ps at the fast
-one, and the slices' pins are at 575 to 591 ps after four stages each. Hold repair stops at its
-cap of 40% more buffers (RSZ-0060), with 6,202 endpoints to repair at first, most of them shift
-paths between neighbouring flops of a chain and the fetch ports' inputs.
+one, and the slices' pins are at 575 to 591 ps after four stages each. Hold repair found 6,202
+endpoints to repair and left some that it could not repair within its margin (RSZ-0064). On
+the r06 views it had stopped at its buffer cap (RSZ-0060) until the cap was raised to 40%.
+Among the last misses on the r06 views were the fetch ports' response inputs into their skid
+registers and shift paths between neighbouring flops of a chain.
 
 The worst setup paths after the tree cross the die in one cycle: slice 7 (column 3, south row)
 to port 0's remote register (-147 ps), slice 7 to port 3's request registers in the north
