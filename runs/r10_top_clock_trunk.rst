@@ -102,6 +102,18 @@ Results
      - -57.2
      - -7 / -55
      - 66,975
+   * - the same, r09 second-run slice views (adopted)
+     - placement
+     - -137.3
+     - -26.2
+     - \-
+     - 46,014
+   * - the same, r09 second-run slice views (adopted)
+     - clock tree
+     - -159.6
+     - -65.9
+     - +12 / -23
+     - 67,177
 
 On the views of r09's first run the mean insertion delay is 782 ps at the slow corner and 511 ps at the fast
 one, and the slices' pins are at 575 to 591 ps after four stages each. Hold repair found 6,202
@@ -148,5 +160,6 @@ run.
 
 The slice adopted at the end of this round is r09's second run, whose views differ from the
 first run's in timing and in a few obstruction shapes, with the same outline, pins and M6
-band. The top has not been run again on them, so ``make top-cts`` rebuilds it from the
-floorplan.
+band. The top's last run, through the clock tree on those views (``make top-cts``), gave
+-137.3 ps placed and -159.6 ps (TNS -65.9 ns) after the tree, with hold +11.7 ps at SS and
+-22.6 ps at FF and 786 ps of mean insertion. Its global route has not been run.

@@ -199,3 +199,13 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - \-
      - \-
      - 7,929
+   * - r10
+     - 856325f
+     - acl_top
+     - clock tree (own trunk, r09 second-run slice views)
+     - -159.6
+     - -65.9
+     - -23
+     - \-
+     - \-
+     - 7,979
