@@ -201,7 +201,7 @@ top-route: top-global-route
 	$(STAGE) 5_route $(TOP)/logs/5_route.log \
 		"$(PNR_SCRIPTS) flow/detail_route_top.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/5_1_global_route.odb" \
 		"$(TOP)/5_route.odb" \
-		env LEVEL=acl_top $(OPENROAD) flow/detail_route_top.tcl
+		env LEVEL=acl_top openroad -threads $(ROUTE_THREADS) -exit flow/detail_route_top.tcl
 
 top-final: top-route
 	$(STAGE) 6_final $(TOP)/logs/6_final.log \

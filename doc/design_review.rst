@@ -6,7 +6,8 @@ Before design work began, the architecture was reviewed against the statement of
 work by working concrete cases through it and recomputing its budgets, and only
 faults that could be shown with a failing case were kept. DR-1 to DR-12 come from
 that review. DR-13 to DR-15 were found later by reading the architecture against the
-interface and the sign-off setup, and were held in the same way. Every finding was
+interface and the sign-off setup, and DR-16 and DR-17 by timing the placed top; all were
+held in the same way. Every finding was
 fixed in the architecture before the specification was written. The last column
 names the testbench run that covers the finding, or the layout run recorded in
 ``runs/``.
@@ -156,3 +157,25 @@ names the testbench run that covers the finding, or the layout run recorded in
        sign-off tool takes a hardened block's power from the block's own run by
        default, and the top's configuration states it.
      - top IR-drop run
+   * - DR-16
+     - A beat from port 0's input register to slice 7 crosses about 600 um, with the
+       crossbar's grant and a 265-bit select in the same cycle and, for the south row,
+       the unrepeated climb over the north-row slice. After the top's clock tree it
+       missed setup by 157 to 172 ps, and by 114 ps from a port to its own column's
+       south slice.
+     - high
+     - Each slice's crossbar output is a register, so the beat crosses in one cycle
+       and reaches the slice in the next. The response path to the dependent request
+       becomes 5 cycles, the limit, with the bypass.
+     - latency (``response_to_request_cycles``), top timing in ``runs/``
+   * - DR-17
+     - A grant by another port cleared the slice's landing register through a register
+       in the slice's column, and that register also masked the request at every
+       port. The path from it through a far port's pick and back was a round trip
+       across the die in one cycle, 152 ps over after the tree.
+     - medium
+     - The mask applies only at the slice's own port. A far port cannot pick again
+       while its remote register is full, and a port that the map has just given the
+       slice skips it for one cycle, which covers a map change while the copy still
+       shows the taken request.
+     - portmap, top timing in ``runs/``

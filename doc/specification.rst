@@ -337,8 +337,7 @@ All slice pins are on its north edge, 605 in all.
      - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
 
 The slice's outputs are registers, and ``cfg_ack`` is the OR of two. Its inputs come
-from registers in the top. Only ``key_valid`` passes one gate on the way, and the
-response inputs pass the crossbar's select. No signal goes from a slice to the top
+from registers in the top. Only ``key_valid`` passes one gate on the way. No signal goes from a slice to the top
 and back in the same cycle, so a path between a slice and the top has its cycle for
 the wire.
 
@@ -443,7 +442,20 @@ head of a port goes to slice ID[8:6]. A slice takes one beat per cycle and has n
 ready, so the crossbar gives each slice to one port at a time. A port that wins a
 slice keeps it until the last beat of its response has passed, and ports that want
 the same free slice are served round-robin. The losing port's beat waits in its
-input register.
+input register. The granted beat goes into an output register for its slice, and
+reaches the slice in the next cycle. A beat from port 0 to slice 7 crosses about 600 um,
+and with the grant and the climb over the north row in the same cycle it missed setup by
+about 170 ps after the clock tree.
+
+A slice's request reaches its column's arbiter late in the cycle, after the slice's own
+output delay and, from the south row, the climb over the north row. Each arbiter
+therefore works out its grant for all four ways in which its two slices' requests can
+arrive, from registers only, and the arriving requests pick one of the four. A request
+that another port takes clears the landing register a cycle later, and its copy shows
+the request until then. The port that took it cannot take another while its remote
+register is full, and a port that the map has just given the slice skips the slice for
+one cycle, so the grant's crossing of the die never has to come back in the same
+cycle.
 
 
 Pipeline and latency
@@ -494,20 +506,26 @@ register stage, holding its data in that cycle.
      - Work in the cycle
    * - 1
      - top port input register
-     - crossbar
+     - crossbar grant and select
    * - 2
+     - top slice output register
+     - wire to the slice
+   * - 3
      - slice response register
      - compares b[8] to b[14], count, 32-bit add, bypass
-   * - 3
+   * - 4
      - slice request register
      - port arbitration
-   * - 4
+   * - 5
      - top port request register
      - ``nfP_req_valid`` high
 
-A request that goes through a slot and the scheduler instead of the bypass takes one
-more cycle, 9 and 5, which still meets both limits. There is no room for another
-stage on either path. The first request of a key belongs to F0, and with the store
+The crossbar's output register uses the one cycle that the response path had to
+spare, so both paths now stand at their limits. A request that goes through a slot and
+the scheduler instead of the bypass takes one more cycle, 9 and 6. That happens only
+when another slot of the slice is waiting to issue or a bank is at its limit, which is
+contention, so it is outside both limits. There is no room for another stage on either
+path. The first request of a key belongs to F0, and with the store
 order above the other three follow in cycles 9, 12 and 13 on an idle engine.
 
 
@@ -620,8 +638,8 @@ bus. A root node is eight chunks, one per root macro (node bits 64m+63:64m to ma
 m). An action word is four chunks sent in order 0 to 3. A slice assembles the first
 three in a 192-bit register and writes the whole word with the fourth. The bus
 passes two register stages on its way from the south strip to the slices, and each
-slice's ``cfg_ack`` passes two on its way back. The last stage of the bus is a copy
-for each slice, next to it. BANK_LIMIT reaches each slice through a copy of its own,
+slice's ``cfg_ack`` passes two on its way back. The first stage is a copy for each row
+of slices and the last a copy for each slice, next to it. BANK_LIMIT reaches each slice through a copy of its own,
 PORT_MAP each port's arbiter through a copy for that port, and the default actions
 the result merge through one register stage. Each copy has its own clock gate, so
 synthesis keeps the copies apart. The DROPPED and FABRIC_ERRORS pulses pass one more
@@ -775,6 +793,14 @@ slice views' shortest and longest clock tree paths) at the top registers' mean. 
 stock tree builder, given the whole net, put the clock gates and the slices on one
 macro tree and left 634 ps of skew.
 
+Two kinds of register are treated apart in that last step. A clock gate's enable is
+timed at the gate's own clock pin, so the stages that every leaf under a gate needs go
+ahead of the gate, and the gate sees nearly the clock of its registers. Registers that
+capture an input port keep the earlier arrival of the unpadded tree, where they are the
+majority of a leaf. A port's budget counts from the registers' mean arrival with no
+reconvergence credit, so at FF a late capturing register needed about 110 ps of hold
+buffers, which then cost more than the port's whole setup margin at SS.
+
 
 Scan, clock gating and threshold voltage
 ========================================
@@ -794,7 +820,11 @@ project's flat timing check reads the slices' netlists and fails if a setup path
 ``scan_in`` is left once that exception is removed.
 
 Clock gates are ICGs (``ICGx1_ASAP7_75t_L`` behind ``acl_clock_gate``) with the test
-enable on ``scan_en``. Each SRAM's clock is gated by its chip enable.
+enable on ``scan_en``. Each SRAM's clock is gated by its chip enable. The skid stages
+(``acl_skid_buffer``) all face ports, and their data registers hold through a
+multiplexer instead of a gate, because an enable that comes from a port missed setup at
+the gate's early clock. Only the key register's copy for the south row has a gate, so
+that synthesis keeps it apart from the first copy.
 
 LVT is the main threshold flavour, for flops, the clock tree and port buffers. SLVT
 is allowed on at most 25% of a level's cells, for repair on critical paths only,
@@ -872,7 +902,7 @@ fabric ports, which take 1,248 pins on the north edge. Column p holds slices 2p
 (north row) and 2p+1 (south row), under port p's pins, so with the default port map
 each port's crossbar lane runs straight down its own column. The west strip holds key
 dispatch and result merge beside the key and result pins, and the south strip the
-APB logic, the scan enables and the top's own chains. All slice pins face north. The north row's pins face
+APB logic and the scan enables. All slice pins face north. The north row's pins face
 the north strip, and buses to the south row run on M7 over the north-row slices and
 drop into the middle channel onto the south row's pins.
 
@@ -909,13 +939,26 @@ of each column's slices next to their request pins.
    * - Slice chains, column p
      - ``scan_in[8p+7:8p]``, ``scan_out[8p+7:8p]``
      - north
+   * - Top chains 32 to 34
+     - ``scan_in[34:32]``, ``scan_out[34:32]``
+     - north, between columns
    * - Test
-     - ``scan_en``, ``test_mode``, ``scan_in[35:32]``, ``scan_out[35:32]``
+     - ``scan_en``, ``test_mode``, ``scan_in[35]``, ``scan_out[35]``
      - south
 
 A slice's chains have their ports on the north edge above its column, because every
 slice pin faces north. From the south strip, the chains of the far columns took more
-than a period to reach their ports.
+than a period to reach their ports. The top's three ``clk`` chains each take a third of
+its registers by x, first those below the middle of the north row from west to east,
+then those above it from east to west, so each chain climbs over the north row once
+and ends in the north strip. Their ports stand on the north edge in the gap between
+columns (or over the west strip) nearest each chain's end, and the scan stage places
+them there. The ``pclk`` chain keeps its ports in the south strip.
+
+The key bus and the stage of the configuration bus before the per-slice copies each
+have one copy for each row. The two rows' pins face strips 150 um apart, and a single
+bus had crossed the north row with about 1,000 nets over the first two columns, where
+global routing overflowed.
 
 Power grid and IR drop
 ----------------------
@@ -982,10 +1025,10 @@ The second path is the response unit's last beat. It carries seven 32-bit compar
 the count with the beat-0 partial count and a 32-bit add into the bypass in one
 cycle, and the 5-cycle limit leaves no stage to split it. The top's long wires each
 have a full cycle between registers and are repeated on M7. These are the key bus to
-the far slices, the crossbar lanes to the south row, the ready and landing registers
-of the request and result paths, and the stages of the configuration bus. A request
-still meets its port's arbiter in the cycle it arrives from the slice, which keeps
-the first request in cycle 8 on an idle engine.
+the far slices, the crossbar's output registers to the slices, the ready and landing
+registers of the request and result paths, and the stages of the configuration bus. A
+request still meets its port's arbiter in the cycle it arrives from the slice, which
+keeps the first request in cycle 8 on an idle engine.
 
 
 Sign-off

@@ -33,6 +33,39 @@ proc percentile {values fraction} {
   return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
 
+# Nets at the ends of a gate's local tree: the gated clock itself, or the outputs of the buffers below it
+proc gate_leaves {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set below {}
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set cell [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $cell]} {
+      set direct 1
+      continue
+    }
+    foreach term [[$iterm getInst] getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]] > 1} {
+        lappend below [$term getNet]
+      }
+    }
+  }
+  if {![llength $below]} {
+    return [list [$net getName]]
+  }
+  set leaves {}
+  if {$direct} {
+    lappend leaves [$net getName]
+  }
+  foreach child $below {
+    lappend leaves {*}[gate_leaves $child]
+  }
+  return $leaves
+}
+
 proc top_clock_pins {} {
   return [lmap pin [all_registers -clock clk -clock_pins] {
     if {[[[$pin instance] cell] name] eq "acl_slice"} continue
@@ -44,22 +77,70 @@ proc top_clock_pins {} {
 # A BUFx12 that drives one more BUFx12 close by, at the slow corner
 set stage_delay 21.0
 
+# Registers that capture an input port
+# Their budget counts from the mean arrival without the reconvergence credit that register paths
+# get, so a capturing register late on the tree needs hold buffers at FF that the slow corner's
+# setup cannot afford (ten on a fetch port's data, 211 ps over). Leaves that are mostly such
+# registers keep the earlier arrival of the unpadded tree.
+proc port_captures {patterns} {
+  global block
+  set found [dict create]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[string match SDF* $cell] || [string match DFF* $cell]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            dict set found [string map {\\ {}} [$inst getName]] 1
+          }
+        } elseif {![string match ICG* $cell] && ![[$inst getMaster] isBlock]} {
+          foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+              lappend next [$term getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+set port_captures [port_captures {nf*_rsp_* nf*_req_ready key_valid key_data* result_ready}]
+puts "[dict size $port_captures] registers capture an input port"
+
 # Leaf nets
 # Only nets that reach registers alone are padded, and never a tap itself, so a stage moves
 # exactly the registers behind it.
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   set groups [dict create]
+  set captured [dict create]
   set all {}
   foreach pin [top_clock_pins] {
     set value [arrival $pin]
     lappend all $value
-    dict lappend groups [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] $value
+    set name [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+    dict lappend groups $name $value
+    if {[dict exists $port_captures [string map {\\ {}} [get_full_name [$pin instance]]]]} {
+      dict incr captured $name
+    }
   }
   if {$round == 0} {
     set target [percentile $all 0.95]
   }
-  set padded 0
+  set plans [dict create]
   dict for {name values} $groups {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
@@ -83,6 +164,7 @@ for {set round 0} {$round < 2} {incr round} {
       }
     }
     if {$driver eq "" || !$registers_only} continue
+    if {[dict exists $captured $name] && 2 * [dict get $captured $name] >= [llength $values]} continue
     set driver_inst [$driver getInst]
     if {[string match clock_tap_* [$driver_inst getName]]} continue
     set driver_cell [[$driver_inst getMaster] getName]
@@ -96,11 +178,51 @@ for {set round 0} {$round < 2} {incr round} {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set stages [expr {int(round(($target - $mean) / $stage_delay))}]
     if {$stages > 0} {
+      dict set plans $name [list $input $stages]
+    }
+  }
+
+  # Gated branches
+  # A clock gate's enable is timed at its own clock pin. With the stages below a gate's local tree,
+  # the gate saw the clock up to 300 ps before its registers, and enables from input ports and
+  # from across the die missed setup by that much. The stages that every leaf under a gate needs
+  # therefore go ahead of the gate.
+  set gated 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set leaves [gate_leaves [[$gate findITerm GCLK] getNet]]
+    if {![llength $leaves]} continue
+    set common {}
+    foreach leaf $leaves {
+      if {![dict exists $plans $leaf]} {
+        set common 0
+        break
+      }
+      lappend common [lindex [dict get $plans $leaf] 1]
+    }
+    set common [tcl::mathfunc::min {*}$common]
+    if {$common <= 0} continue
+    delay_stages [$gate findITerm CLK] $common
+    foreach leaf $leaves {
+      lassign [dict get $plans $leaf] input stages
+      if {[$input getInst] eq $gate} {
+        dict unset plans $leaf
+      } else {
+        dict set plans $leaf [list $input [expr {$stages - $common}]]
+      }
+    }
+    incr gated
+  }
+
+  set padded 0
+  dict for {name plan} $plans {
+    lassign $plan input stages
+    if {$stages > 0} {
       delay_stages $input $stages
       incr padded
     }
   }
-  puts [format "leaf balance round %d: target %.1f ps, %d leaf nets padded" $round $target $padded]
+  puts [format "leaf balance round %d: target %.1f ps, %d gates and %d leaf nets padded" $round $target $gated $padded]
   detailed_placement
 }
 

@@ -30,7 +30,10 @@ estimate_parasitics -placement
 report_timing_summary $out/reports/cts_before_repair_timing.txt
 
 # Repair
-# The hold margin covers the difference between these estimates and extracted wires.
+# The tree is final here, so its buffers are left alone: setup repair had cloned a tap buffer
+# onto a far leaf, 324 ps of wire from it. The hold margin covers the difference between these
+# estimates and extracted wires.
+set_dont_touch [get_cells {clock_* clkbuf_* clkload*}]
 set setup_margin 10
 set hold_margin 15
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

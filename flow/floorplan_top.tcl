@@ -141,7 +141,8 @@ foreach row [$block getRows] {
 # Pins
 # Node fetch ports on the north edge above their slice columns; key, result, clock and core reset
 # on the west; APB, its clock and reset, the scan enables and the top's own chains on the south,
-# along the south strip's rows.
+# along the south strip's rows. The scan stage moves the ports of the top's three clk chains to the
+# north edge beside the chains' ends, which are known only once the registers are placed.
 # A slice's four chains have their ports on the north edge above its column, next to the fetch
 # ports, since every slice pin faces north. From the south strip the chains of the far columns
 # took more than a period to reach their ports.
@@ -213,10 +214,52 @@ for {set port 0} {$port < 4} {incr port} {
   set arbiter "gen_port\\\[$port\\\].u_request_arbiter"
   set names [list $arbiter.room_reg $arbiter.remote_valid_reg]
   for {set bit 0} {$bit < 3} {incr bit} {
-    lappend names "$arbiter.u_source_choice.after_last\\\[$bit\\\]_reg"
+    lappend names "$arbiter.source_after\\\[$bit\\\]_reg"
   }
   anchor [concat $names [slice_flags [expr {2 * $port}]]] $x $north_anchor_row
   anchor [slice_flags [expr {2 * $port + 1}]] $x $middle_anchor_row
+}
+
+# Key dispatch anchors
+# The target register drives every slice's key_valid and the same cycle's credit counts, and the
+# placer spread the target, count and round-robin registers towards their slices, so the loop from
+# the target through the counts back to the target crossed the die (-173 ps placed; -398 ps with
+# only the target fixed). All of the dispatch's own registers are fixed in the west strip, row by
+# row from the middle channel up, so the loop stays within a few microns.
+set names {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_key_dispatch\.[a-z_]+(\\?\[\d+\\?\])?_reg$} [$inst getName]]} {
+    lappend names [$inst getName]
+  }
+}
+if {[llength $names] < 100} {
+  error "floorplan: only [llength $names] key dispatch registers found to anchor"
+}
+set west_rows [lsort -integer -index 0 [lmap row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= [um $slice_x0] || [$box yMin] < [[$middle_anchor_row getBBox] yMin]} continue
+  list [$box yMin] $row
+}]]
+set next 0
+foreach entry $west_rows {
+  set row [lindex $entry 1]
+  set box [$row getBBox]
+  set x [expr {[$box xMin] + 2 * $site_width}]
+  set limit [expr {min([$box xMax], [um $slice_x0]) - 2 * $site_width}]
+  while {$next < [llength $names]} {
+    set inst [$block findInst [lindex $names $next]]
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $limit} break
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $width + 2 * $site_width}]
+    incr next
+  }
+  if {$next == [llength $names]} break
+}
+if {$next < [llength $names]} {
+  error "floorplan: the west strip had room for $next of [llength $names] key dispatch registers"
 }
 
 # Taps

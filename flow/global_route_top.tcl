@@ -12,8 +12,12 @@ set_dont_use $dont_use_cells
 # most of every slice, and the north-south wires all crowded into the channels. M8 is therefore
 # given to the router with no capacity at all, so that M7 stays open over the slices and no wire
 # uses M8. Detailed routing keeps to M2 to M7.
+# Over the slices the router counted three M7 tracks in a 0.57 um gcell with the common 25%
+# adjustment, against nine at the layer's pitch, and the wires between the north strip and the
+# south row overflowed there. M7, the only layer they have over a slice, gets no adjustment.
 set_routing_layers -signal $min_routing_layer-M8 -clock $min_clock_layer-M8
-set_global_routing_layer_adjustment $min_routing_layer-M7 0.25
+set_global_routing_layer_adjustment $min_routing_layer-M6 0.25
+set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 
 # Clock rules

@@ -31,7 +31,12 @@ proc pin_buffer {name bterm input_net output_net} {
   [$buffer findITerm $buffer_input] connect $input_net
   [$buffer findITerm $buffer_output] connect $output_net
   set pin [$bterm getBBox]
-  $buffer setLocation [$pin xMin] [expr {[$pin yMax] + 10 * [$buffer_master getHeight]}]
+  set step [expr {10 * [$buffer_master getHeight]}]
+  if {[$pin yMin] > [[$block getDieArea] yMax] / 2} {
+    $buffer setLocation [$pin xMin] [expr {[$pin yMin] - $step}]
+  } else {
+    $buffer setLocation [$pin xMin] [expr {[$pin yMax] + $step}]
+  }
   $buffer setPlacementStatus PLACED
   return $buffer
 }
@@ -55,13 +60,57 @@ foreach inst [$block getInsts] {
 }
 set clk_flops [lsort -integer -index 0 $clk_flops]
 set band_width [expr {10 * [$buffer_master getHeight]}]
+
+# A clk chain takes the registers of its third below the middle of the north row first, west to
+# east, and then those above it, east to west. It climbs over the north row once and ends on the
+# north edge beside its ports. Bands over the whole height had crossed the row about 80 times a
+# chain, and the chain ends had been up to 800 um from their ports.
+set slices [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "acl_slice" ? $inst : [continue]} }]
+set north_row_low [tcl::mathfunc::max {*}[lmap inst $slices { [$inst getBBox] yMin }]]
+set north_row_high [tcl::mathfunc::max {*}[lmap inst $slices { [$inst getBBox] yMax }]]
+set split [expr {($north_row_low + $north_row_high) / 2}]
 set chains {}
 for {set chain 0} {$chain < 3} {incr chain} {
   set first [expr {$chain * [llength $clk_flops] / 3}]
   set last [expr {($chain + 1) * [llength $clk_flops] / 3 - 1}]
-  lappend chains [serpentine [lmap entry [lrange $clk_flops $first $last] { lindex $entry 2 }] $band_width]
+  set low {}
+  set high {}
+  foreach entry [lrange $clk_flops $first $last] {
+    lassign $entry x y flop
+    if {$y < $split} {
+      lappend low $flop
+    } else {
+      lappend high $flop
+    }
+  }
+  lappend chains [concat [serpentine $low $band_width] [lreverse [serpentine $high $band_width]]]
 }
 lappend chains [serpentine $apb_flops $band_width]
+
+# Ports of the clk chains
+# Each chain's two ports go on the north edge in the gap between columns, or the west strip, nearest
+# its last register. No fetch or slice scan port stands in those gaps.
+set slice_boxes [lsort -integer -index 0 [lsort -unique [lmap inst $slices {
+  list [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+}]]]
+set gaps [list [expr {([[$block getCoreArea] xMin] + [lindex $slice_boxes 0 0]) / 2}]]
+foreach left [lrange $slice_boxes 0 end-1] right [lrange $slice_boxes 1 end] {
+  lappend gaps [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
+}
+set reference [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBoxes]
+set pin_width [expr {double([[lindex $reference 0] xMax] - [[lindex $reference 0] xMin]) / $dbu}]
+set pin_height [expr {double([[lindex $reference 0] yMax] - [[lindex $reference 0] yMin]) / $dbu}]
+set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
+for {set chain 0} {$chain < 3} {incr chain} {
+  lassign [center [lindex $chains $chain end]] end_x
+  set nearest [lindex [lsort -real -index 1 [lmap gap $gaps { list $gap [expr {abs($gap - $end_x)}] }]] 0 0]
+  set x [expr {double($nearest) / $dbu + 2.0 * ($chain - 1)}]
+  set port [expr {$first_port + $chain}]
+  place_pin -pin_name "scan_in\[$port\]" -layer $pin_layer_vertical -location [list [expr {$x - 0.48}] $die_top] \
+    -pin_size [list $pin_width $pin_height] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$port\]" -layer $pin_layer_vertical -location [list [expr {$x + 0.48}] $die_top] \
+    -pin_size [list $pin_width $pin_height] -force_to_die_boundary
+}
 
 # No chain ends on a synchronizer, whose first stage would take the shift data from another clock's
 # crossing: the last such flop trades places with the nearest ordinary one before it.

@@ -381,8 +381,9 @@ module acl_config
     end
   end
 
-  // The data of the first stages is shared, and the last stage has a copy beside each slice.
-  for (genvar k = 1; k < BUS_STAGES; k++) begin : gen_bus_data
+  // The data of the first stages is shared, the stage before the last has a copy for each row of
+  // slices, whose pins face strips 150 um apart, and the last stage has a copy beside each slice.
+  for (genvar k = 1; k < BUS_STAGES - 1; k++) begin : gen_bus_data
     logic                bus_clock;
     logic [BUS_BITS-1:0] bus;
 
@@ -400,6 +401,26 @@ module acl_config
     assign stage_bus[k] = bus;
   end
 
+  logic [1:0][BUS_BITS-1:0] row_bus;
+
+  for (genvar r = 0; r < 2; r++) begin : gen_bus_row
+    logic                bus_clock;
+    logic [BUS_BITS-1:0] bus;
+
+    acl_clock_gate u_bus_gate (
+      .clk(clk),
+      .enable(stage_load[BUS_STAGES-1]),
+      .scan_en(scan_en),
+      .gated_clk(bus_clock)
+    );
+
+    always_ff @(posedge bus_clock) begin
+      bus <= stage_bus[BUS_STAGES-2];
+    end
+
+    assign row_bus[r] = bus;
+  end
+
   for (genvar s = 0; s < NUM_SLICES; s++) begin : gen_bus_copy
     logic                bus_clock;
     logic [BUS_BITS-1:0] bus;
@@ -412,7 +433,7 @@ module acl_config
     );
 
     always_ff @(posedge bus_clock) begin
-      bus <= stage_bus[BUS_STAGES-1];
+      bus <= row_bus[s % 2];
     end
 
     assign {cfg_action[s], cfg_addr[s], cfg_index[s], cfg_data[s]} = bus;

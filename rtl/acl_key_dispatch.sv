@@ -20,9 +20,9 @@ module acl_key_dispatch
   output logic                                      key_accepted,
 
   output logic [NUM_SLICES-1:0]                     slice_key_valid,
-  output logic [KEY_BITS-1:0]                       slice_key_data,
-  output logic                                      slice_key_set,
-  output logic [NUM_FIELDS*ROOT_ADDR_BITS-1:0]      slice_key_root,
+  output logic [1:0][KEY_BITS-1:0]                  slice_key_data,
+  output logic [1:0]                                slice_key_set,
+  output logic [1:0][NUM_FIELDS*ROOT_ADDR_BITS-1:0] slice_key_root,
   input  logic [NUM_SLICES-1:0]                     slice_key_credit,
   input  logic [NUM_SLICES-1:0]                     slice_context_credit,
   input  logic [NUM_SLICES-1:0]                     slice_slot_credit,
@@ -57,8 +57,10 @@ module acl_key_dispatch
 
   // Key register with skid
   // The root pointers of the sampled set travel with the key, so the key bus carries registers only.
+  // The bus has one copy for each row of slices, since the two rows' pins face strips 150 um apart.
   acl_skid_buffer #(
-    .WIDTH(ROOT_BITS + 1 + KEY_BITS)
+    .WIDTH(ROOT_BITS + 1 + KEY_BITS),
+    .COPIES(2)
   ) u_key_register (
     .clk(clk),
     .rst_n(rst_port_n),
@@ -69,7 +71,7 @@ module acl_key_dispatch
     .in_data({root_pointers[select], select, key_data}),
     .out_valid(key_held),
     .out_ready(dispatch),
-    .out_data({slice_key_root, slice_key_set, slice_key_data})
+    .out_data({slice_key_root[1], slice_key_set[1], slice_key_data[1], slice_key_root[0], slice_key_set[0], slice_key_data[0]})
   );
 
   assign key_accepted = key_valid & key_ready;
@@ -102,12 +104,29 @@ module acl_key_dispatch
   end
 
   // Credits per slice
+  // The counts and the eligibility are worked out both with and without this cycle's dispatch,
+  // from registers only, and the dispatch picks one, so the count and compare stay off the path
+  // from the key register to the next target.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      context_next[s] = context_credits[s] - CONTEXT_COUNT_BITS'(slice_key_valid[s]) + CONTEXT_COUNT_BITS'(context_returns[s]);
-      slot_next[s] = slot_credits[s] - (slice_key_valid[s] ? SLOT_COUNT_BITS'(NUM_FIELDS) : '0) + SLOT_COUNT_BITS'(slot_returns[s]);
+      logic [CONTEXT_COUNT_BITS-1:0] context_kept;
+      logic [CONTEXT_COUNT_BITS-1:0] context_taken;
+      logic [SLOT_COUNT_BITS-1:0]    slot_kept;
+      logic [SLOT_COUNT_BITS-1:0]    slot_taken;
+      logic                          eligible_kept;
+      logic                          eligible_taken;
+
+      context_kept = context_credits[s] + CONTEXT_COUNT_BITS'(context_returns[s]);
+      context_taken = context_kept - 1'b1;
+      slot_kept = slot_credits[s] + SLOT_COUNT_BITS'(slot_returns[s]);
+      slot_taken = slot_kept - SLOT_COUNT_BITS'(NUM_FIELDS);
+      eligible_kept = (intake_credits[s] | key_returns[s]) & (context_kept != '0) & (slot_kept >= SLOT_COUNT_BITS'(NUM_FIELDS));
+      eligible_taken = key_returns[s] & (context_taken != '0) & (slot_taken >= SLOT_COUNT_BITS'(NUM_FIELDS));
+
+      context_next[s] = slice_key_valid[s] ? context_taken : context_kept;
+      slot_next[s] = slice_key_valid[s] ? slot_taken : slot_kept;
       intake_next[s] = (intake_credits[s] & !slice_key_valid[s]) | key_returns[s];
-      eligible_next[s] = intake_next[s] & (context_next[s] != '0) & (slot_next[s] >= SLOT_COUNT_BITS'(NUM_FIELDS));
+      eligible_next[s] = slice_key_valid[s] ? eligible_taken : eligible_kept;
     end
   end
 

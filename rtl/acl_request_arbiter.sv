@@ -38,6 +38,8 @@ module acl_request_arbiter
   localparam logic [NUM_SLICES-1:0] HOME = NUM_SLICES'(2'b11) << FIRST;
 
   logic [NUM_SLICES-1:0] mapped;
+  logic [2*NUM_SLICES-1:0] previous_map;
+  logic [NUM_SLICES-1:0] remapped;
   logic [NUM_SLICES-1:0] remote_offer;
   logic [NUM_SLICES-1:0] remote_pick;
   logic                  remote_load;
@@ -49,6 +51,8 @@ module acl_request_arbiter
   logic [ID_BITS-1:0]    picked_id;
   logic [2:0]            candidates;
   logic [2:0]            grant;
+  logic [2:0]            source_after;
+  (* keep *) logic [3:0][2:0] early_grant;
   logic                  offered;
   logic                  room;
   logic [1:0][ADDR_BITS-1:0] home_addr;
@@ -58,14 +62,23 @@ module acl_request_arbiter
 
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      mapped[s] = !taken_away[s] & (port_map[2*s +: 2] == 2'(PORT));
+      mapped[s] = port_map[2*s +: 2] == 2'(PORT);
+      remapped[s] = port_map[2*s +: 2] != previous_map[2*s +: 2];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    previous_map <= port_map;
   end
 
   // Remote register
   // It loads only when empty, so a pick never waits on this cycle's grant at the port, and every
-  // input of the pick comes from a register.
-  assign remote_offer = away_valid & mapped & ~HOME;
+  // input of the pick comes from a register. The landing register of a slice picked here clears
+  // two cycles later, and its copy still shows the request in between. This port cannot pick again
+  // while its remote register is full, and a port that the map has just given the slice skips it
+  // for that cycle. Clearing by a grant that has crossed the die is thus left to the slice's own
+  // column, so that no path goes across and back in one cycle.
+  assign remote_offer = away_valid & mapped & ~remapped & ~HOME;
   assign remote_load = !remote_valid & (remote_offer != '0);
 
   acl_round_robin #(
@@ -75,7 +88,8 @@ module acl_request_arbiter
     .rst_n(rst_n),
     .request(remote_offer),
     .advance(remote_load),
-    .grant(remote_pick)
+    .grant(remote_pick),
+    .after_last()
   );
 
   always_comb begin
@@ -113,7 +127,7 @@ module acl_request_arbiter
   for (genvar h = 0; h < 2; h++) begin : gen_home
     localparam int SLICE = FIRST + h;
 
-    assign candidates[h] = (landed_valid[SLICE] | arriving_valid[SLICE]) & mapped[SLICE];
+    assign candidates[h] = (landed_valid[SLICE] | arriving_valid[SLICE]) & mapped[SLICE] & !taken_away[SLICE];
     assign home_addr[h] = landed_valid[SLICE] ? landed_addr[SLICE] : arriving_addr[SLICE];
     assign home_id[h] = {SLICE_BITS'(SLICE), landed_valid[SLICE] ? landed_slot[SLICE] : arriving_slot[SLICE]};
   end
@@ -128,8 +142,29 @@ module acl_request_arbiter
     .rst_n(rst_n),
     .request(candidates),
     .advance(offered & room),
-    .grant(grant)
+    .grant(),
+    .after_last(source_after)
   );
+
+  // Grant ahead of the arriving requests
+  // A slice's request arrives late in the cycle, after the 150 um climb from the south row, so the
+  // grant is worked out for each of the four ways the two requests can arrive, from registers alone,
+  // and the arriving requests only pick one. The four grants are kept apart in synthesis.
+  always_comb begin
+    for (int arrival = 0; arrival < 4; arrival++) begin
+      logic [2:0] request;
+      logic [2:0] masked;
+
+      request[2] = remote_valid;
+      for (int h = 0; h < 2; h++) begin
+        request[h] = (landed_valid[FIRST+h] | arrival[h]) & mapped[FIRST+h] & !taken_away[FIRST+h];
+      end
+      masked = request & source_after;
+      early_grant[arrival] = (masked != '0) ? (masked & ~(masked - 1'b1)) : (request & ~(request - 1'b1));
+    end
+  end
+
+  assign grant = early_grant[{arriving_valid[FIRST+1], arriving_valid[FIRST]}];
 
   always_comb begin
     slice_grant = remote_load ? remote_pick : '0;

@@ -1,7 +1,8 @@
 // Response crossbar: each fabric port has an input register with skid, and the beat at its head
-// goes to slice id[8:6] in the same cycle. A port that starts a response on a slice keeps that
-// slice until the last beat has passed, and ports that want a free slice take turns. Each slice
-// input is a one-hot AND-OR of the four port registers.
+// is granted to slice id[8:6] in the same cycle. A port that starts a response on a slice keeps that
+// slice until the last beat has passed, and ports that want a free slice take turns. The granted
+// beat, a one-hot AND-OR of the four port registers, goes into the slice's output register, so a
+// beat spends one cycle crossing the die and the next reaching the slice.
 module acl_response_crossbar
   import acl_pkg::*;
 (
@@ -69,7 +70,8 @@ module acl_response_crossbar
       .rst_n(rst_n),
       .request(want[s]),
       .advance(!held[s] & (want[s] != '0)),
-      .grant(turn[s])
+      .grant(turn[s]),
+      .after_last()
     );
 
     assign grant[s] = held[s] ? (want[s] & holder[s]) : turn[s];
@@ -89,18 +91,42 @@ module acl_response_crossbar
     end
 
     // One-hot beat select
+    logic                 beat_valid;
+    logic [SLOT_BITS-1:0] beat_slot;
+    logic [BEAT_BITS-1:0] beat_data;
+    logic                 beat_last;
+    logic                 beat_error;
+
     always_comb begin
-      slice_valid[s] = grant[s] != '0;
-      slice_slot[s] = '0;
-      slice_data[s] = '0;
-      slice_last[s] = 1'b0;
-      slice_error[s] = 1'b0;
+      beat_valid = grant[s] != '0;
+      beat_slot = '0;
+      beat_data = '0;
+      beat_last = 1'b0;
+      beat_error = 1'b0;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        slice_slot[s] |= {SLOT_BITS{grant[s][p]}} & head_id[p][SLOT_BITS-1:0];
-        slice_data[s] |= {BEAT_BITS{grant[s][p]}} & head_data[p];
-        slice_last[s] |= grant[s][p] & head_last[p];
-        slice_error[s] |= grant[s][p] & head_error[p];
+        beat_slot |= {SLOT_BITS{grant[s][p]}} & head_id[p][SLOT_BITS-1:0];
+        beat_data |= {BEAT_BITS{grant[s][p]}} & head_data[p];
+        beat_last |= grant[s][p] & head_last[p];
+        beat_error |= grant[s][p] & head_error[p];
       end
+    end
+
+    // Slice output register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slice_valid[s] <= 1'b0;
+      end else begin
+        slice_valid[s] <= beat_valid;
+      end
+    end
+
+    // The data registers load in every cycle, since a gate's enable would carry the grant across
+    // the die to the gate's early clock. The slice reads them only with slice_valid.
+    always_ff @(posedge clk) begin
+      slice_slot[s] <= beat_slot;
+      slice_data[s] <= beat_data;
+      slice_last[s] <= beat_last;
+      slice_error[s] <= beat_error;
     end
   end
 

@@ -6,10 +6,9 @@ module acl_round_robin #(
   input  logic             rst_n,
   input  logic [WIDTH-1:0] request,
   input  logic             advance,
-  output logic [WIDTH-1:0] grant
+  output logic [WIDTH-1:0] grant,
+  output logic [WIDTH-1:0] after_last
 );
-
-  logic [WIDTH-1:0] after_last;
   logic [WIDTH-1:0] masked;
   logic [WIDTH-1:0] masked_grant;
   logic [WIDTH-1:0] plain_grant;

@@ -116,9 +116,9 @@ module acl_top
   // Keys and results
   logic                            key_accepted;
   logic [NUM_SLICES-1:0]           slice_key_valid;
-  logic [KEY_BITS-1:0]             slice_key_data;
-  logic                            slice_key_set;
-  logic [ROOT_BITS-1:0]            slice_key_root;
+  logic [1:0][KEY_BITS-1:0]        slice_key_data;
+  logic [1:0]                      slice_key_set;
+  logic [1:0][ROOT_BITS-1:0]       slice_key_root;
   logic [NUM_SLICES-1:0]           slice_key_credit;
   logic [NUM_SLICES-1:0]           slice_context_credit;
   logic [NUM_SLICES-1:0]           slice_slot_credit;
@@ -472,9 +472,9 @@ module acl_top
       .clk(clk),
       .rst_n(rst_sync_n),
       .key_valid(slice_key_valid[s]),
-      .key_data(slice_key_data),
-      .key_set(slice_key_set),
-      .key_root(slice_key_root),
+      .key_data(slice_key_data[s % 2]),
+      .key_set(slice_key_set[s % 2]),
+      .key_root(slice_key_root[s % 2]),
       .key_credit(slice_key_credit[s]),
       .context_credit(slice_context_credit[s]),
       .slot_credit(slice_slot_credit[s]),
