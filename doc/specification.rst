@@ -793,13 +793,9 @@ slice views' shortest and longest clock tree paths) at the top registers' mean. 
 stock tree builder, given the whole net, put the clock gates and the slices on one
 macro tree and left 634 ps of skew.
 
-Two kinds of register are treated apart in that last step. A clock gate's enable is
-timed at the gate's own clock pin, so the stages that every leaf under a gate needs go
-ahead of the gate, and the gate sees nearly the clock of its registers. Registers that
-capture an input port keep the earlier arrival of the unpadded tree, where they are the
-majority of a leaf. A port's budget counts from the registers' mean arrival with no
-reconvergence credit, so at FF a late capturing register needed about 110 ps of hold
-buffers, which then cost more than the port's whole setup margin at SS.
+A clock gate's enable is timed at the gate's own clock pin, so in that last step the
+stages that every leaf under a gate needs go ahead of the gate, and the gate sees nearly
+the clock of its registers.
 
 
 Scan, clock gating and threshold voltage

@@ -77,65 +77,17 @@ proc top_clock_pins {} {
 # A BUFx12 that drives one more BUFx12 close by, at the slow corner
 set stage_delay 21.0
 
-# Registers that capture an input port
-# Their budget counts from the mean arrival without the reconvergence credit that register paths
-# get, so a capturing register late on the tree needs hold buffers at FF that the slow corner's
-# setup cannot afford (ten on a fetch port's data, 211 ps over). Leaves that are mostly such
-# registers keep the earlier arrival of the unpadded tree.
-proc port_captures {patterns} {
-  global block
-  set found [dict create]
-  set nets {}
-  foreach bterm [$block getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-        lappend nets [$bterm getNet]
-      }
-    }
-  }
-  for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set cell [[$inst getMaster] getName]
-        if {[string match SDF* $cell] || [string match DFF* $cell]} {
-          if {[[$iterm getMTerm] getName] eq "D"} {
-            dict set found [string map {\\ {}} [$inst getName]] 1
-          }
-        } elseif {![string match ICG* $cell] && ![[$inst getMaster] isBlock]} {
-          foreach term [$inst getITerms] {
-            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-              lappend next [$term getNet]
-            }
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return $found
-}
-set port_captures [port_captures {nf*_rsp_* nf*_req_ready key_valid key_data* result_ready}]
-puts "[dict size $port_captures] registers capture an input port"
-
 # Leaf nets
 # Only nets that reach registers alone are padded, and never a tap itself, so a stage moves
 # exactly the registers behind it.
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   set groups [dict create]
-  set captured [dict create]
   set all {}
   foreach pin [top_clock_pins] {
     set value [arrival $pin]
     lappend all $value
-    set name [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
-    dict lappend groups $name $value
-    if {[dict exists $port_captures [string map {\\ {}} [get_full_name [$pin instance]]]]} {
-      dict incr captured $name
-    }
+    dict lappend groups [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] $value
   }
   if {$round == 0} {
     set target [percentile $all 0.95]
@@ -164,7 +116,6 @@ for {set round 0} {$round < 2} {incr round} {
       }
     }
     if {$driver eq "" || !$registers_only} continue
-    if {[dict exists $captured $name] && 2 * [dict get $captured $name] >= [llength $values]} continue
     set driver_inst [$driver getInst]
     if {[string match clock_tap_* [$driver_inst getName]]} continue
     set driver_cell [[$driver_inst getMaster] getName]

@@ -47,6 +47,9 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# global_connect skips cells marked dont_touch, so the tree's buffers are released again.
+unset_dont_touch [get_cells {clock_* clkbuf_* clkload*}]
+
 # Reports
 source flow/summary.tcl
 report_stage_summary $out/reports/cts_summary.txt

@@ -35,7 +35,9 @@ estimate_parasitics -global_routing
 report_stage_summary $out/reports/global_route_before_repair.txt
 
 # Repair
-# Each round of edits is legalized and rerouted incrementally.
+# Each round of edits is legalized and rerouted incrementally. The clock tree's buffers are held
+# as in the tree stage, and released before global_connect, which skips held cells.
+set_dont_touch [get_cells {clock_* clkbuf_* clkload*}]
 set setup_margin 10
 set hold_margin 15
 repair_design
@@ -55,6 +57,7 @@ tee -variable repair_route_log {global_route -end_incremental -allow_congestion 
   -congestion_report_file $out/reports/congestion_after_repair.rpt}
 check_placement -verbose
 estimate_parasitics -global_routing
+unset_dont_touch [get_cells {clock_* clkbuf_* clkload*}]
 
 # Filler cells
 # They go in before detailed routing, so that the router sees the decaps' M1 shapes.

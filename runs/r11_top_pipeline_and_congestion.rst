@@ -1,0 +1,102 @@
+Top: crossbar stage, row copies and the global route
+====================================================
+
+r10 left the top at -137.3 ps placed and -159.6 ps (TNS -65.9 ns) after its clock tree, with
+a global route that overflowed by 71,499 after five iterations. This round read the failing
+paths and the congestion map, changed the top's RTL and floorplan where they showed a cause,
+and took the top further through the flow. All runs are ``make top-cts`` and later stages at
+4 threads on the signed-off slice's views (r09), except where a probe is named.
+
+Causes
+------
+
+A histogram of the 2,117 failing endpoints after r10's tree, by start and end register,
+gave five groups::
+
+    660  -172.6  crossbar port input register -> slice rsp_data (and 485 more from out_valid)
+    256  -114.1  nfP_rsp_data -> port input register (ten hold buffers at SS on each)
+    ~130 -138.4  slice req_valid -> port request register (arbitration after the climb)
+      4  -152.3  taken_away -> taken_away (far port's pick and back in one cycle)
+      3  -158.1  slice req_valid -> away copy placed near the far ports
+
+- Crossbar. A beat from port 0 to slice 7 crosses about 600 um, with the grant, a
+  265-bit select and, for the south row, the unrepeated climb over the north-row slice in
+  one cycle. Even port 3 to its own south slice missed by 157 ps.
+- Request. Slice 7's ``req_valid`` leaves the slice 450 ps after its clock pin, climbs to the
+  north strip and then passes the three-way round-robin and the select.
+- Remote clearing. ``request_taken_away`` took the far port's grant into the slice's column
+  and masked the request at every port from there, a round trip across the die.
+- Congestion. Nets between the north strip and the middle channel, traced back through
+  buffers to their drivers: 1,123 crossbar lanes (inherent), 641 key bus, 316 configuration
+  bus, 91 result landing, 106 requests. The key and configuration buses had one register
+  for both rows, so the buffer trees crossed the north row several times a bit, over the
+  first two columns, where the map showed the overflow. The router also gave M7 three tracks
+  in a 0.57 um gcell over the slices (nine at the pitch), with the common 25% adjustment on
+  top of its own derating.
+
+Changes
+-------
+
+- The crossbar's granted beat goes into an output register per slice (2,120 flops), loaded
+  in every cycle. The response path to the dependent request becomes 5 cycles, the limit
+  (``FIGURE response_to_request_cycles 5``), and the specification's latency table and
+  design review (DR-16) say so.
+- Each arbiter works out its grant for the four ways its two slices' requests can arrive,
+  from registers, and the arriving requests pick one (kept apart in synthesis).
+- The far port's clearing is local: the mask acts only at the slice's own port, a far port
+  cannot pick again while its remote register is full, and a port that the map has just given
+  the slice skips it for one cycle (DR-17; the ``portmap`` run passes).
+- The key register and the configuration bus stage before the slice copies have one copy per
+  row of slices.
+- The skid stages, which all face ports, hold through a multiplexer and load whenever free, so
+  no port's valid is on a clock gate's enable or a data enable.
+- The key dispatch's 129 own registers are fixed in the west strip from the middle channel up.
+- The key dispatch works out its credit counts with and without this cycle's dispatch.
+- The leaf balance puts the stages that all leaves under a clock gate need ahead of the gate.
+- The tree's buffers are held during repair (setup repair had cloned a tap buffer onto a far
+  leaf) and released before ``global_connect``, which skips held cells.
+- Global route gives M7 no adjustment.
+- The top's three ``clk`` chains run below the middle of the north row first and end in the
+  north strip, with their ports moved there by the scan stage.
+
+Trials that failed
+------------------
+
+- Region fences (``odb::dbRegion``) for the crossbar's output registers in the north strip:
+  neither the global nor the detailed placer of this OpenROAD applied them (951 of 2,120
+  registers stayed in the middle channel). With the registers under one clock gate per slice,
+  their local trees spanned the north row (380 ps on one leaf) and hold failed by up to 290 ps.
+  The gates were removed instead, and the fences with them.
+- Fixing only the dispatch's target register in the west strip made placed timing -398 ps,
+  since the credit counts stayed near the slices; all of the dispatch's registers are fixed now.
+- Leaving registers that capture an input port on the unpadded tree (to ease the input
+  budget's hold at FF) gave -183.5 ps (TNS -214.5 ns) and hold -159 ps after the tree: the
+  request registers, which a port's ready holds, lost their time for the slices' requests, and
+  reset and shift paths met 150 to 300 ps of new skew. It was taken out.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold SS / FF (ps)
+   * - r10, adopted slice views
+     - placement
+     - -137.3
+     - -26.2
+     - \-
+   * - crossbar stage, row copies, early grants (first trial)
+     - placement
+     - -61.7
+     - -0.48
+     - \-
+   * - the same with all changes above
+     - placement
+     - -60.1
+     - -0.38
+     - \-
