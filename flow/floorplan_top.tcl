@@ -226,24 +226,14 @@ for {set port 0} {$port < 4} {incr port} {
 # the target through the counts back to the target crossed the die (-173 ps placed; -398 ps with
 # only the target fixed). All of the dispatch's own registers are fixed in the west strip, row by
 # row from the middle channel up, so the loop stays within a few microns.
-# The result merge's pop reads every slice's landing flag and moves the order FIFO's pointers in
-# the same cycle, so those registers join them (-271 ps placed with the flags by their slices).
 set names {}
-set patterns {
-  {^u_key_dispatch\.[a-z_]+(\\?\[\d+\\?\])?_reg$}
-  {^u_key_dispatch\.u_order_fifo\.(read_pointer|write_pointer|stored)(\\?\[\d+\\?\])?_reg$}
-  {^u_result_merge\.(landed|merge_valid|room)(\\?\[\d+\\?\])?_reg$}
-  {^order_head_(select|valid)(\\?\[\d+\\?\])?_reg$}
-}
 foreach inst [$block getInsts] {
-  foreach pattern $patterns {
-    if {[regexp $pattern [$inst getName]]} {
-      lappend names [$inst getName]
-    }
+  if {[regexp {^u_key_dispatch\.[a-z_]+(\\?\[\d+\\?\])?_reg$} [$inst getName]]} {
+    lappend names [$inst getName]
   }
 }
-if {[llength $names] < 150} {
-  error "floorplan: only [llength $names] key dispatch and merge registers found to anchor"
+if {[llength $names] < 100} {
+  error "floorplan: only [llength $names] key dispatch registers found to anchor"
 }
 set west_rows [lsort -integer -index 0 [lmap row [$block getRows] {
   set box [$row getBBox]
@@ -269,7 +259,7 @@ foreach entry $west_rows {
   if {$next == [llength $names]} break
 }
 if {$next < [llength $names]} {
-  error "floorplan: the west strip had room for $next of [llength $names] key dispatch and merge registers"
+  error "floorplan: the west strip had room for $next of [llength $names] key dispatch registers"
 }
 
 # Taps
