@@ -175,8 +175,9 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 # The arbiters of all four ports read every slice's landing register, and the placer pulled them all
 # into one cluster in the middle of the north strip, so a request from a slice at either end crossed
 # half the die to its own port's arbiter and back. A few registers of each port's arbiter are fixed
-# above its column, and the ready and landing flags of the column's two slices beside their request
-# pins: the north row's under the north strip, the south row's in the middle channel.
+# above its column, with the ready and landing flags of the column's two slices. The south row's
+# flags stood beside its pins in the middle channel at first, and its request then climbed to the
+# arbiter and came back down to them in one cycle (-114.7 ps after the tree).
 proc anchor_row {y} {
   foreach row [$::block getRows] {
     set box [$row getBBox]
@@ -216,8 +217,7 @@ for {set port 0} {$port < 4} {incr port} {
   for {set bit 0} {$bit < 3} {incr bit} {
     lappend names "$arbiter.source_after\\\[$bit\\\]_reg"
   }
-  anchor [concat $names [slice_flags [expr {2 * $port}]]] $x $north_anchor_row
-  anchor [slice_flags [expr {2 * $port + 1}]] $x $middle_anchor_row
+  anchor [concat $names [slice_flags [expr {2 * $port}]] [slice_flags [expr {2 * $port + 1}]]] $x $north_anchor_row
 }
 
 # Key dispatch anchors
@@ -226,14 +226,24 @@ for {set port 0} {$port < 4} {incr port} {
 # the target through the counts back to the target crossed the die (-173 ps placed; -398 ps with
 # only the target fixed). All of the dispatch's own registers are fixed in the west strip, row by
 # row from the middle channel up, so the loop stays within a few microns.
+# The result merge's pop reads every slice's landing flag and moves the order FIFO's pointers in
+# the same cycle, so those registers join them (-271 ps placed with the flags by their slices).
 set names {}
+set patterns {
+  {^u_key_dispatch\.[a-z_]+(\\?\[\d+\\?\])?_reg$}
+  {^u_key_dispatch\.u_order_fifo\.(read_pointer|write_pointer|stored)(\\?\[\d+\\?\])?_reg$}
+  {^u_result_merge\.(landed|merge_valid|room)(\\?\[\d+\\?\])?_reg$}
+  {^order_head_(select|valid)(\\?\[\d+\\?\])?_reg$}
+}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_key_dispatch\.[a-z_]+(\\?\[\d+\\?\])?_reg$} [$inst getName]]} {
-    lappend names [$inst getName]
+  foreach pattern $patterns {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend names [$inst getName]
+    }
   }
 }
-if {[llength $names] < 100} {
-  error "floorplan: only [llength $names] key dispatch registers found to anchor"
+if {[llength $names] < 150} {
+  error "floorplan: only [llength $names] key dispatch and merge registers found to anchor"
 }
 set west_rows [lsort -integer -index 0 [lmap row [$block getRows] {
   set box [$row getBBox]
@@ -259,7 +269,7 @@ foreach entry $west_rows {
   if {$next == [llength $names]} break
 }
 if {$next < [llength $names]} {
-  error "floorplan: the west strip had room for $next of [llength $names] key dispatch registers"
+  error "floorplan: the west strip had room for $next of [llength $names] key dispatch and merge registers"
 }
 
 # Taps

@@ -482,12 +482,17 @@ module acl_config
   );
 
   // Keys in flight per rule set
+  // key_accepted comes from the key port late in the cycle, so it only picks between the counts
+  // with and without the new key.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flight <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        in_flight[s] <= in_flight[s] + IN_FLIGHT_BITS'(key_accepted & (select == 1'(s))) - IN_FLIGHT_BITS'(result_left & (result_left_set == 1'(s)));
+        logic [IN_FLIGHT_BITS-1:0] kept;
+
+        kept = in_flight[s] - IN_FLIGHT_BITS'(result_left & (result_left_set == 1'(s)));
+        in_flight[s] <= (key_accepted & (select == 1'(s))) ? kept + 1'b1 : kept;
       end
     end
   end

@@ -42,7 +42,6 @@ module acl_result_merge
   logic [RESULT_WIDTH-1:0]                 head_result;
   logic                                    merge_free;
   logic                                    merge_valid;
-  logic                                    merge_clock;
   logic                                    merge_set;
   logic                                    merge_hit;
   logic [RULE_BITS-1:0]                    merge_rule;
@@ -102,13 +101,6 @@ module acl_result_merge
     end
   end
 
-  acl_clock_gate u_merge_gate (
-    .clk(clk),
-    .enable(order_pop),
-    .scan_en(scan_en),
-    .gated_clk(merge_clock)
-  );
-
   // One-hot select of the head's landed result
   always_comb begin
     head_result = '0;
@@ -117,8 +109,13 @@ module acl_result_merge
     end
   end
 
-  always_ff @(posedge merge_clock) begin
-    {merge_set, merge_hit, merge_rule, merge_action, merge_error, merge_tag} <= head_result;
+  // The merge data loads whenever the register is free, valid or not, so the pop, which gathers
+  // the landing flags from across the die, is on no clock gate's enable. merge_valid says whether
+  // it counts.
+  always_ff @(posedge clk) begin
+    if (merge_free) begin
+      {merge_set, merge_hit, merge_rule, merge_action, merge_error, merge_tag} <= head_result;
+    end
   end
 
   // Miss and error take the default action

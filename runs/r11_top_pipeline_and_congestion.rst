@@ -69,6 +69,14 @@ Trials that failed
   The gates were removed instead, and the fences with them.
 - Fixing only the dispatch's target register in the west strip made placed timing -398 ps,
   since the credit counts stayed near the slices; all of the dispatch's registers are fixed now.
+- The result merge's data loading whenever free (no clock gate on the pop) and a keys-in-flight
+  count that only picks between counts, run in a separate build on the same commit otherwise:
+  placed -271.5 ps (order head to the order FIFO's pointers, a round trip through the landing
+  flags by the slices); after the tree -204.3 ps (TNS -4.3 ns) with hold +18.4 ps SS and
+  +14.8 ps FF. With the landing flags and the FIFO's pointers fixed beside the dispatch as well,
+  placed -122.5 ps (TNS -46.5 ns): the slices' result ready registers and the reset register then
+  stood across the die from them. Both were taken back out, and the record's figures below are
+  from the commit without them.
 - Leaving registers that capture an input port on the unpadded tree (to ease the input
   budget's hold at FF) gave -183.5 ps (TNS -214.5 ns) and hold -159 ps after the tree: the
   request registers, which a port's ready holds, lost their time for the slices' requests, and
@@ -100,3 +108,38 @@ Results
      - -60.1
      - -0.38
      - \-
+   * - the same
+     - clock tree
+     - -155.3
+     - -11.3
+     - -31.2 / -83.9
+
+Global route
+------------
+
+With M7 unadjusted, five congestion iterations on r10's clock-tree database gave 53,037
+against 71,499 (M7 4,229 against 10,003). On this round's clock-tree database the same probe
+gave more, not less::
+
+   Layer   Resource   Demand   Usage   Overflow
+   M2      1852494    583509   31.5%     18184
+   M3      2191351    470987   21.5%       516
+   M4      1774090    655489   37.0%     24043
+   M5      1646220    296119   18.0%      1179
+   M6      1720855    566053   32.9%     91834
+   M7      4329898    469579   10.8%      4499
+   Total  13514908   3041736   22.5%    140255
+
+The map from its congestion report has the vertical overflow of r10 over the first columns
+nearly gone, and the middle channel at 895. The horizontal overflow now lies over the tops of
+the north-row slices of columns 1 and 2 (y 260 to 300 um), in gcells with no horizontal
+capacity, where the router pushed wires that found no room in the north strip above them.
+The strip carries the four ports' 267-bit buses across the die to every column's crossbar
+select, over 1,000 tracks at the middle of the die, and since this round also the 2,120
+crossbar output registers and the skid stages' hold multiplexers. The placed picture shows
+the strip full over those columns. A taller north strip (a 720 x 360 um die would give 46.5 um
+against 36.5) or a slice M6 band next to the slices' north edge are the causes' fixes; neither
+was run.
+
+The stage itself (``make top-global-route``, 30 iterations) ran for this record; its result
+is given below if it finished in the session.

@@ -209,3 +209,33 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - \-
      - \-
      - 7,979
+   * - r11
+     - 719dc2e
+     - acl_top
+     - placement (crossbar stage, row copies, anchors)
+     - -60.1
+     - -0.38
+     - \-
+     - \-
+     - \-
+     - 7,090
+   * - r11
+     - 719dc2e
+     - acl_top
+     - clock tree
+     - -155.3
+     - -11.3
+     - -84
+     - \-
+     - \-
+     - 10,302
+   * - r11
+     - 719dc2e
+     - acl_top
+     - global route probe (5 iterations)
+     - \-
+     - \-
+     - \-
+     - 140,255
+     - \-
+     - \-
