@@ -50,7 +50,13 @@ Changes
   row of slices.
 - The skid stages, which all face ports, hold through a multiplexer and load whenever free, so
   no port's valid is on a clock gate's enable or a data enable.
-- The key dispatch's 129 own registers are fixed in the west strip from the middle channel up.
+- The key dispatch's 129 own registers, and the result merge's landing flags, merge valid and
+  the order FIFO's pointers, are fixed in the west strip from the middle channel up. The
+  landing and ready flags of both of a column's slices sit under the north strip beside the
+  port's arbiter (the south row's had stood in the middle channel, so its request climbed to
+  the arbiter and came back down in one cycle, -114.7 ps).
+- The result merge's data loads whenever the merge register is free, and the keys-in-flight
+  count picks between the counts with and without the key that the port brings late.
 - The key dispatch works out its credit counts with and without this cycle's dispatch.
 - The leaf balance puts the stages that all leaves under a clock gate need ahead of the gate.
 - The tree's buffers are held during repair (setup repair had cloned a tap buffer onto a far
@@ -69,14 +75,15 @@ Trials that failed
   The gates were removed instead, and the fences with them.
 - Fixing only the dispatch's target register in the west strip made placed timing -398 ps,
   since the credit counts stayed near the slices; all of the dispatch's registers are fixed now.
-- The result merge's data loading whenever free (no clock gate on the pop) and a keys-in-flight
-  count that only picks between counts, run in a separate build on the same commit otherwise:
-  placed -271.5 ps (order head to the order FIFO's pointers, a round trip through the landing
-  flags by the slices); after the tree -204.3 ps (TNS -4.3 ns) with hold +18.4 ps SS and
-  +14.8 ps FF. With the landing flags and the FIFO's pointers fixed beside the dispatch as well,
-  placed -122.5 ps (TNS -46.5 ns): the slices' result ready registers and the reset register then
-  stood across the die from them. Both were taken back out, and the record's figures below are
-  from the commit without them.
+- The result merge's data loading whenever free (no clock gate on the pop), a keys-in-flight
+  count that only picks between counts, and the merge loop's registers (landing flags, order
+  FIFO pointers, merge valid) fixed beside the dispatch were judged on placement first: -271.5 ps
+  without the fixing and -122.5 ps (TNS -46.5 ns) with it, against -60.1 ps before, so they were
+  taken out. Run through the tree in a separate build folder they came out better than the
+  committed state on every figure (-114.7 ps, TNS -2.2 ns, hold +17.9 ps SS and +14.9 ps FF,
+  against -155.3 ps, TNS -11.3 ns, -31.2 and -83.9 ps), and they went back in. Placed timing
+  with ideal clocks and port budgets from the ideal clock did not predict the order after the
+  tree here.
 - Leaving registers that capture an input port on the unpadded tree (to ease the input
   budget's hold at FF) gave -183.5 ps (TNS -214.5 ns) and hold -159 ps after the tree: the
   request registers, which a port's ready holds, lost their time for the slices' requests, and
@@ -108,11 +115,33 @@ Results
      - -60.1
      - -0.38
      - \-
-   * - the same
+   * - the same (commit 719dc2e)
      - clock tree
      - -155.3
      - -11.3
      - -31.2 / -83.9
+   * - with the merge changes (separate build)
+     - clock tree
+     - -114.7
+     - -2.2
+     - +17.9 / +14.9
+   * - and both rows' flags under the north strip (commit c125aaf, separate build)
+     - placement
+     - -146.4
+     - -5.8
+     - \-
+   * - the same
+     - clock tree
+     - -127.4
+     - -1.3
+     - +15.8 / +14.7
+
+At c125aaf the tree has 715 ps of mean insertion at SS (883 ps at 719dc2e) and the level has
+70,222 cells (8,471 um2) after hold repair. Its worst paths start at the core reset register
+(``rst_core_register_n``), whose single copy reaches the ready and landing registers under the
+north strip across the die (-127.4 ps to ``slice_req_ready[7]``). The build folder of the
+commit's main run holds 719dc2e's databases; c125aaf's figures come from ``make top-cts`` in a
+separate folder, whose global route was not run.
 
 Global route
 ------------
@@ -141,5 +170,8 @@ the strip full over those columns. A taller north strip (a 720 x 360 um die woul
 against 36.5) or a slice M6 band next to the slices' north edge are the causes' fixes; neither
 was run.
 
-The stage itself (``make top-global-route``, 30 iterations) ran for this record; its result
-is given below if it finished in the session.
+The stage itself (``make top-global-route``, 30 iterations) was started on the clock-tree
+database of commit 719dc2e and stopped in its nineteenth iteration after 55 minutes, at two to
+three minutes an iteration and rising, since the probe had already shown the cause. The same
+probe on the tree of the final commit's predecessor (merge changes without the north-strip
+flags) gave 173,017 (M6 110,287).

@@ -239,3 +239,13 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - 140,255
      - \-
      - \-
+   * - r11
+     - c125aaf
+     - acl_top
+     - clock tree (merge changes, flags under the north strip)
+     - -127.4
+     - -1.3
+     - +14.7
+     - \-
+     - \-
+     - 8,471
