@@ -910,8 +910,11 @@ south row's pins. With the middle channel blocked as well, that logic was drawn 
 into the north and south strips and placed timing fell from -0.54 to -1.30 ns. Each port's
 arbiter reads the landing registers of all eight slices, and the placer first put
 all four arbiters in one cluster in the middle of the north strip. A few registers of
-each arbiter are therefore fixed above its own column, and the landing and ready flags
-of each column's slices next to their request pins.
+each arbiter are therefore fixed above its own column, with the landing and ready flags
+of both of the column's slices beside them under the north strip. The key dispatch's own
+registers, and the result merge's landing flags and the order FIFO's pointers, whose pop
+reads those flags, are fixed in the west strip from the middle channel up, since the
+loops through them would otherwise cross the die in one cycle.
 
 .. list-table:: Top-level pin edges
    :header-rows: 1
