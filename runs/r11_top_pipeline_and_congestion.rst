@@ -168,7 +168,24 @@ select, over 1,000 tracks at the middle of the die, and since this round also th
 crossbar output registers and the skid stages' hold multiplexers. The placed picture shows
 the strip full over those columns. A taller north strip (a 720 x 360 um die would give 46.5 um
 against 36.5) or a slice M6 band next to the slices' north edge are the causes' fixes; neither
-was run.
+was run through the whole flow.
+
+A die of 720 x 360 um (north strip 46.5 um, west strip 45.5 um, channels unchanged) was
+placed in a separate build at commit c125aaf with only the outline changed, and the same
+five-iteration probe was run on both placements::
+
+   Layer   700 x 350   720 x 360
+   M2         13,429       2,146
+   M4         24,049       2,252
+   M6         83,856      30,887
+   M7          4,484       1,346
+   Total     127,517      36,995
+
+The taller strip takes the overflow down to 29%, and what is left is M6 over the north-row
+slices. Placed timing on the larger die was -193.4 ps (TNS -7.8 ns) against -146.4 ps (TNS
+-5.8 ns). The outline was not changed in this round: the bump array in the top's sign-off
+configuration is written for 700 x 350 um and has no generator yet, and the larger die was
+not taken through its tree.
 
 The stage itself (``make top-global-route``, 30 iterations) was started on the clock-tree
 database of commit 719dc2e and stopped in its nineteenth iteration after 55 minutes, at two to
