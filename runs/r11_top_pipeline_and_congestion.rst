@@ -183,9 +183,10 @@ five-iteration probe was run on both placements::
 
 The taller strip takes the overflow down to 29%, and what is left is M6 over the north-row
 slices. Placed timing on the larger die was -193.4 ps (TNS -7.8 ns) against -146.4 ps (TNS
--5.8 ns). The outline was not changed in this round: the bump array in the top's sign-off
-configuration is written for 700 x 350 um and has no generator yet, and the larger die was
-not taken through its tree.
+-5.8 ns), and after its tree -119.3 ps (TNS -4.7 ns) with hold +15.9 ps SS and +14.1 ps FF,
+against -127.4 ps (TNS -1.3 ns). The outline was not changed in this round: the bump array in the top's sign-off
+configuration is written for 700 x 350 um and has no generator yet, and the larger die's
+global route was not run past the probe.
 
 The stage itself (``make top-global-route``, 30 iterations) was started on the clock-tree
 database of commit 719dc2e and stopped in its nineteenth iteration after 55 minutes, at two to
