@@ -402,16 +402,21 @@ result landing registers.
 Result merge
 ------------
 
-Each slice's result first lands in a one-entry register of its own in the top. The
-slice's ``result_ready`` is a register that says the landing register will be empty
-in the next cycle. The merge takes a result only from the landing register of the
-slice at the head of the order FIFO, so results leave in key order whatever the
+Each slice hands its result to a near stage beside its pins, and the near stage
+sends it across the die to a one-entry landing register of the slice in the west
+strip. The slice's ``result_ready`` is a credit flag in the near stage. It is set
+after reset, a transfer clears it, and it is set again one cycle after the merge has
+taken that result from the landing register. A slice can therefore return one result
+every four cycles, eight times its share of the engine's rate. With a ready computed
+from the landing register, as at first, the flag by the slice fed the landing register
+700 um away in the same cycle. The merge takes a result only from the landing register
+of the slice at the head of the order FIFO, so results leave in key order whatever the
 slices' speeds. The FIFO's head is kept one-hot, so the merge moves that result into
 the merge register through an AND-OR multiplexer with no decoder in front. Between the merge register and the result register, it fills in the
 default action of the key's set on a miss or an error. The result register with its
 skid drives ``result_*``, so ``result_ready`` low holds the engine back through the
 slices' contexts and the dispatch credits without losing anything. A result takes
-three cycles from the slice's result register to ``result_valid``.
+four cycles from the slice's result register to ``result_valid``.
 
 Request arbiter and response crossbar
 -------------------------------------
@@ -667,11 +672,17 @@ ASAP7's scan flops have no reset pins, so every register has a synchronous reset
 from its domain's synchronizer. Only control state is reset. Wide data registers
 are not.
 
-The core reset ``rst_n`` goes through ``acl_reset_sync`` on ``clk``. The top's own
-logic adds one register stage, and each slice registers the synchronized reset once
-inside, so the top and all eight slices enter and leave reset in the same cycle and
-no key is dispatched into a slice still in reset. The APB reset ``presetn`` goes
-through its own ``acl_reset_sync`` on ``pclk``.
+The core reset ``rst_n`` goes through ``acl_reset_sync`` on ``clk``. The synchronized
+reset then fans out to five regions, one for each column of slices and one for the west
+strip, and each region registers it twice: a copy register, whose output is also the
+reset pin of the column's two slices, and the region's core reset register. Each slice
+registers its reset once inside, so the top and all eight slices enter and leave reset
+in the same cycle and no key is dispatched into a slice still in reset. The port handshake registers of a region clear on its copy,
+one cycle ahead of the logic behind them. A single register for the whole die had to
+reach the far columns' port registers and slice pins within one cycle, which the
+placed design missed by 190 ps. In test mode the synchronizer and both region
+registers are bypassed. The APB reset ``presetn`` goes through its own
+``acl_reset_sync`` on ``pclk``.
 
 .. list-table::
    :header-rows: 1

@@ -2,13 +2,15 @@
 // is granted to slice id[8:6] in the same cycle. A port that starts a response on a slice keeps that
 // slice until the last beat has passed, and ports that want a free slice take turns. The granted
 // beat, a one-hot AND-OR of the four port registers, goes into the slice's output register, so a
-// beat spends one cycle crossing the die and the next reaching the slice.
+// beat spends one cycle crossing the die and the next reaching the slice. Each port's input
+// register takes the reset of the port's column, and the output register of a slice, with its
+// ownership state, the reset of the slice's column.
 module acl_response_crossbar
   import acl_pkg::*;
 (
   input  logic                                 clk,
-  input  logic                                 rst_n,
-  input  logic                                 rst_port_n,
+  input  logic [NUM_SLICES-1:0]                rst_n,
+  input  logic [NUM_PORTS-1:0]                 rst_port_n,
   input  logic                                 scan_en,
 
   input  logic [NUM_PORTS-1:0]                 port_valid,
@@ -43,7 +45,7 @@ module acl_response_crossbar
       .WIDTH(BEAT_BITS + ID_BITS + 2)
     ) u_input_register (
       .clk(clk),
-      .rst_n(rst_port_n),
+      .rst_n(rst_port_n[p]),
       .scan_en(scan_en),
       .enable(1'b1),
       .in_valid(port_valid[p]),
@@ -67,7 +69,7 @@ module acl_response_crossbar
       .WIDTH(NUM_PORTS)
     ) u_port_choice (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(rst_n[s]),
       .request(want[s]),
       .advance(!held[s] & (want[s] != '0)),
       .grant(turn[s]),
@@ -77,7 +79,7 @@ module acl_response_crossbar
     assign grant[s] = held[s] ? (want[s] & holder[s]) : turn[s];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n[s]) begin
         held[s] <= 1'b0;
       end else if (grant[s] != '0) begin
         held[s] <= (grant[s] & head_last) == '0;
@@ -113,7 +115,7 @@ module acl_response_crossbar
 
     // Slice output register
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n[s]) begin
         slice_valid[s] <= 1'b0;
       end else begin
         slice_valid[s] <= beat_valid;

@@ -1,12 +1,15 @@
-// Result merge: each slice's result lands in a register of its own in the top, and the slice's
-// ready is that register being free next cycle, so it is a register too. The landed result of the
-// slice at the head of the order FIFO moves into the merge register, which keeps results in key
-// order. Between the merge register and the result register the default action is filled in.
+// Result merge: each slice hands its result to a near stage beside its pins, on a single credit
+// held there as the slice's ready. The near stage crosses the die into a landing register of the
+// slice in the west strip, and the credit goes back once the merge has taken that result, so no
+// path crosses the die and back in one cycle. The landed result of the slice at the head of the
+// order FIFO moves into the merge register, which keeps results in key order. Between the merge
+// register and the result register the default action is filled in.
 module acl_result_merge
   import acl_pkg::*;
 (
   input  logic                                  clk,
   input  logic                                  rst_port_n,
+  input  logic [NUM_SLICES-1:0]                 rst_near_n,
   input  logic                                  scan_en,
   input  logic [1:0][ACTION_BITS-1:0]           default_action,
 
@@ -39,6 +42,7 @@ module acl_result_merge
   logic [NUM_SLICES-1:0]                   landed;
   logic [NUM_SLICES-1:0][RESULT_WIDTH-1:0] landed_result;
   logic [NUM_SLICES-1:0]                   taken;
+  logic [NUM_SLICES-1:0]                   returned;
   logic [RESULT_WIDTH-1:0]                 head_result;
   logic                                    merge_free;
   logic                                    merge_valid;
@@ -54,36 +58,57 @@ module acl_result_merge
   logic [ACTION_BITS-1:0]                  action;
   logic                                    result_set;
 
-  // Landing registers
+  // Near stages and landing registers
   for (genvar s = 0; s < NUM_SLICES; s++) begin : gen_landing
-    logic                    arriving;
-    logic                    landed_next;
-    logic                    landing_clock;
+    logic                    transfer;
+    logic                    carried_clock;
+    logic                    carried_valid;
+    logic [RESULT_WIDTH-1:0] carried_data;
     logic [RESULT_WIDTH-1:0] landing_data;
 
-    assign arriving = slice_result_valid[s] & slice_result_ready[s];
+    // Near stage and credit
+    // These registers sit by the slice's pins and take the reset of its column. The credit is
+    // set after reset and comes back from the west strip a cycle after the merge took the result.
+    assign transfer = slice_result_valid[s] & slice_result_ready[s];
+
+    always_ff @(posedge clk) begin
+      if (!rst_near_n[s]) begin
+        slice_result_ready[s] <= 1'b1;
+        carried_valid <= 1'b0;
+      end else begin
+        slice_result_ready[s] <= (slice_result_ready[s] & !transfer) | returned[s];
+        carried_valid <= transfer;
+      end
+    end
+
+    acl_clock_gate u_carried_gate (
+      .clk(clk),
+      .enable(transfer),
+      .scan_en(scan_en),
+      .gated_clk(carried_clock)
+    );
+
+    always_ff @(posedge carried_clock) begin
+      carried_data <= {slice_result_set[s], slice_result_hit[s], slice_result_rule[s], slice_result_action[s], slice_result_error[s], slice_result_tag[s]};
+    end
+
+    // Landing register
+    // The data holds through a multiplexer and loads whenever the register is empty, so the near
+    // stage's valid, which crosses the die, reaches no clock gate's enable.
     assign taken[s] = landed[s] & order_head_valid & merge_free & order_head_select[s];
-    assign landed_next = (landed[s] | arriving) & !taken[s];
 
     always_ff @(posedge clk) begin
       if (!rst_port_n) begin
         landed[s] <= 1'b0;
-        slice_result_ready[s] <= 1'b0;
+        returned[s] <= 1'b0;
       end else begin
-        landed[s] <= landed_next;
-        slice_result_ready[s] <= !landed_next;
+        landed[s] <= (landed[s] | carried_valid) & !taken[s];
+        returned[s] <= taken[s];
       end
     end
 
-    acl_clock_gate u_landing_gate (
-      .clk(clk),
-      .enable(arriving),
-      .scan_en(scan_en),
-      .gated_clk(landing_clock)
-    );
-
-    always_ff @(posedge landing_clock) begin
-      landing_data <= {slice_result_set[s], slice_result_hit[s], slice_result_rule[s], slice_result_action[s], slice_result_error[s], slice_result_tag[s]};
+    always_ff @(posedge clk) begin
+      landing_data <= landed[s] ? landing_data : carried_data;
     end
 
     assign landed_result[s] = landing_data;

@@ -1,7 +1,9 @@
 // Top level of the lookup engine: eight slices with the key dispatch, result merge, fabric port
 // arbiters, response crossbar and the APB configuration around them. The synchronized core reset
-// passes one more register before the top's own logic, and each slice registers it once inside, so
-// the top and all slices enter and leave reset in the same cycle.
+// is copied once for each of five regions (the four slice columns with the logic above them, and
+// the west strip), and each region registers its copy once more for its own logic, as each slice
+// does inside with the copy of its column. The top and all slices thus enter and leave reset in the
+// same cycle, and every reset wire across the die runs from one register to the next.
 module acl_top
   import acl_pkg::*;
 (
@@ -83,13 +85,19 @@ module acl_top
 
   localparam int ROOT_BITS = NUM_FIELDS * ROOT_ADDR_BITS;
   localparam int SLICE_SCAN_CHAINS = 4;
+  localparam int REGIONS = NUM_PORTS + 1;
+  localparam int WEST = NUM_PORTS;
 
   // Resets
-  logic rst_sync_n;
-  logic rst_core_register_n;
-  logic rst_core_n;
-  logic rst_port_n;
-  logic rst_apb_n;
+  logic                  rst_sync_n;
+  logic [REGIONS-1:0]    rst_copy_n;
+  logic [REGIONS-1:0]    rst_core_register_n;
+  logic [REGIONS-1:0]    rst_region_n;
+  logic [REGIONS-1:0]    rst_core_n;
+  logic [REGIONS-1:0]    rst_port_n;
+  logic [NUM_SLICES-1:0] rst_slice_core_n;
+  logic [NUM_SLICES-1:0] rst_slice_port_n;
+  logic                  rst_apb_n;
 
   // Configuration
   logic                            enable;
@@ -176,16 +184,34 @@ module acl_top
     .rst_out_n(rst_sync_n)
   );
 
-  // This register matches the one inside each slice, bypassed in test mode alike
-  always_ff @(posedge clk) begin
-    rst_core_register_n <= rst_sync_n;
+  // Regional copies
+  // Region r < WEST is slice column r with the logic above it, and WEST is the west strip. The copy
+  // feeds its column's slices and the region's core register, which matches the one inside each
+  // slice. Both are bypassed in test mode like the synchronizer. The keep attributes stop synthesis
+  // from merging the copies, which have equal inputs, back into one register.
+  for (genvar r = 0; r < REGIONS; r++) begin : gen_reset_region
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst_copy_n[r] <= rst_sync_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst_core_register_n[r] <= rst_copy_n[r];
+    end
+
+    assign rst_region_n[r] = test_mode ? rst_sync_n : rst_copy_n[r];
+    assign rst_core_n[r] = test_mode ? rst_region_n[r] : rst_core_register_n[r];
+
+    // Port handshake registers clear one cycle ahead of the logic behind them, so no transfer is
+    // taken in the first cycle of a core reset.
+    assign rst_port_n[r] = rst_region_n[r] & rst_core_n[r];
   end
 
-  assign rst_core_n = test_mode ? rst_sync_n : rst_core_register_n;
-
-  // Port handshake registers clear one cycle ahead of the logic behind them, so no transfer is
-  // taken in the first cycle of a core reset.
-  assign rst_port_n = rst_sync_n & rst_core_n;
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : gen_slice_reset
+    assign rst_slice_core_n[s] = rst_core_n[s / 2];
+    assign rst_slice_port_n[s] = rst_port_n[s / 2];
+  end
 
   // APB reset
   acl_reset_sync u_apb_reset_sync (
@@ -207,7 +233,7 @@ module acl_top
     .apb_prdata(apb_prdata),
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
-    .core_running(rst_core_n),
+    .core_running(rst_core_n[WEST]),
     .core_idle(core_idle),
     .core_drained(core_drained),
     .request(apb_request),
@@ -220,7 +246,7 @@ module acl_top
 
   acl_config u_config (
     .clk(clk),
-    .rst_n(rst_core_n),
+    .rst_n(rst_core_n[WEST]),
     .scan_en(scan_en),
     .apb_request(apb_request),
     .apb_address(apb_address),
@@ -252,8 +278,8 @@ module acl_top
   // Key dispatch and result merge
   acl_key_dispatch u_key_dispatch (
     .clk(clk),
-    .rst_n(rst_core_n),
-    .rst_port_n(rst_port_n),
+    .rst_n(rst_core_n[WEST]),
+    .rst_port_n(rst_port_n[WEST]),
     .scan_en(scan_en),
     .enable(enable),
     .select(select),
@@ -276,7 +302,8 @@ module acl_top
 
   acl_result_merge u_result_merge (
     .clk(clk),
-    .rst_port_n(rst_port_n),
+    .rst_port_n(rst_port_n[WEST]),
+    .rst_near_n(rst_slice_port_n),
     .scan_en(scan_en),
     .default_action(default_action),
     .order_head_valid(order_head_valid),
@@ -378,7 +405,7 @@ module acl_top
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_port_n) begin
+      if (!rst_slice_port_n[s]) begin
         request_landed[s] <= 1'b0;
         request_away[s] <= 1'b0;
         slice_req_ready[s] <= 1'b0;
@@ -426,8 +453,8 @@ module acl_top
       .PORT(p)
     ) u_request_arbiter (
       .clk(clk),
-      .rst_n(rst_core_n),
-      .rst_port_n(rst_port_n),
+      .rst_n(rst_core_n[p]),
+      .rst_port_n(rst_port_n[p]),
       .scan_en(scan_en),
       .port_map(port_map[p]),
       .taken_away(request_taken_away),
@@ -450,8 +477,8 @@ module acl_top
 
   acl_response_crossbar u_response_crossbar (
     .clk(clk),
-    .rst_n(rst_core_n),
-    .rst_port_n(rst_port_n),
+    .rst_n(rst_slice_core_n),
+    .rst_port_n(rst_port_n[NUM_PORTS-1:0]),
     .scan_en(scan_en),
     .port_valid(port_rsp_valid),
     .port_ready(port_rsp_ready),
@@ -470,7 +497,7 @@ module acl_top
   for (genvar s = 0; s < NUM_SLICES; s++) begin : gen_slice
     acl_slice u_slice (
       .clk(clk),
-      .rst_n(rst_sync_n),
+      .rst_n(rst_region_n[s / 2]),
       .key_valid(slice_key_valid[s]),
       .key_data(slice_key_data[s % 2]),
       .key_set(slice_key_set[s % 2]),
