@@ -112,6 +112,20 @@ module acl_result_merge
     end
 
     assign landed_result[s] = landing_data;
+
+    // Credit accounting
+    // Outside both resets the credit is in exactly one place: the slice's ready, the near stage,
+    // the landing register or the return register. Losing it stalls the slice for good, and a
+    // second one would overwrite a result still in flight.
+    credit_single: assert property (@(posedge clk) disable iff (!rst_near_n[s] || !rst_port_n)
+      $onehot({slice_result_ready[s], carried_valid, landed[s], returned[s]}))
+      else $error("result credit of slice %0d: ready %b, carried %b, landed %b, returned %b",
+                  s, $sampled(slice_result_ready[s]), $sampled(carried_valid), $sampled(landed[s]),
+                  $sampled(returned[s]));
+
+    transfer_into_empty: assert property (@(posedge clk) disable iff (!rst_near_n[s] || !rst_port_n)
+      !(transfer && (carried_valid || landed[s])))
+      else $error("result of slice %0d transferred while the near stage or landing is full", s);
   end
 
   // Merge register
