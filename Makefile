@@ -265,6 +265,7 @@ ci-early: slice-global-place top-synth
 	$(SIGNOFF) signoff/acl_top.toml --early $(TOP)/1_synth.v --out build/signoff/early-acl_top
 
 ci-checks: check-selftest
+	python3 scripts/power_sources.py --check
 
 # Own checks
 # The project's own scripts for what sign-off does not measure. They read the final databases and

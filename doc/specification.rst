@@ -897,12 +897,15 @@ through the M5 straps, which alone would use up the slice's drop budget.
 Top
 ---
 
-The top is a 2:1 rectangle of about 700 x 350 um at first. The slices sit in two rows
-of four, all R0, with 10 um channels between them (the limit is 12 um). Four slices
-and three channels make 4 x 152 + 3 x 10 = 638 um across, leaving about 60 um for the
-west strip and the east margin. Two rows and the middle channel make 2 x 132 + 10 =
-274 um, leaving about 75 um for the north and south strips. Each strip is as narrow
-as its routing allows, since the strips are limited by wires, not cells.
+The top is a 2:1 rectangle of 720 x 360 um. The slices sit in two rows of four, all
+R0, with 10 um channels between them (the limit is 12 um). Four slices and three
+channels make 4 x 160.1 + 3 x 10 = 670 um across, which leaves a west strip of
+45.5 um inside the 2.16 um core margin. Two rows and the middle channel make
+2 x 139.6 + 10 = 289 um, which leaves 46.5 um for the north strip over a 20 um south
+strip. Each strip is as narrow as its routing allows, since the strips are limited by
+wires, not cells. The north strip sets the die. Four 267-bit port buses run along it
+to the crossbar multiplexers of all eight slices, and at 700 x 350 um (a north strip
+of 36.5 um) they spilled over the north-row slices, where only the M6 band is free.
 
 The north strip holds the port registers, request arbiters and crossbar beside the
 fabric ports, which take 1,248 pins on the north edge. Column p holds slices 2p
@@ -910,22 +913,29 @@ fabric ports, which take 1,248 pins on the north edge. Column p holds slices 2p
 each port's crossbar lane runs straight down its own column. The west strip holds key
 dispatch and result merge beside the key and result pins, and the south strip the
 APB logic and the scan enables. All slice pins face north. The north row's pins face
-the north strip, and buses to the south row run on M7 over the north-row slices and
-drop into the middle channel onto the south row's pins.
+the north strip, and the south row's face the middle channel.
 
-The channels have rows, so the landing registers of the south row and the repeaters of
-the long wires can sit next to the pins they serve. Soft blockages keep ordinary
-logic out of the channels between the columns. The middle channel's rows run on into
-the west strip and stay open, so the configuration and merge logic can sit beside the
-south row's pins. With the middle channel blocked as well, that logic was drawn apart
-into the north and south strips and placed timing fell from -0.54 to -1.30 ns. Each port's
-arbiter reads the landing registers of all eight slices, and the placer first put
-all four arbiters in one cluster in the middle of the north strip. A few registers of
-each arbiter are therefore fixed above its own column, with the landing and ready flags
-of both of the column's slices beside them under the north strip. The key dispatch's own
-registers, and the result merge's landing flags and the order FIFO's pointers, whose pop
-reads those flags, are fixed in the west strip from the middle channel up, since the
-loops through them would otherwise cross the die in one cycle.
+Wires to the south row take three routes, so that the 10 um middle channel carries
+little more than the result and credit wires. The crossbar output registers of a
+south slice stand in the north strip above its response pins, and their wires drop
+over the north-row slice on M7. The key bus reaches the south row along the south
+strip, where each key bit of a south slice has a repeater under its pin, and climbs
+over the slice on M7. The slice's configuration and bank-limit copies stand beside
+those repeaters. With all of these in the middle channel, global routing overflowed
+there.
+
+The channels have rows, so the near stages of the south row and the repeaters of the
+long wires can sit next to the pins they serve. Soft blockages keep ordinary logic out
+of the channels between the columns. The middle channel's rows run on into the west
+strip and stay open. Each port's arbiter reads the landing registers of all eight
+slices, and the placer first put all four arbiters in one cluster in the middle of the
+north strip. A few registers of each arbiter are therefore fixed above its own column,
+with the landing and ready flags of both of the column's slices and the column's two
+reset registers beside them under the north strip. The key dispatch's own registers,
+the result merge's landing registers and the order FIFO's pointers, whose pop reads the
+landing flags, are fixed in the west strip from the middle channel up, since the loops
+through them would otherwise cross the die in one cycle. Each slice's result near
+stage is fixed against its result pins.
 
 .. list-table:: Top-level pin edges
    :header-rows: 1
@@ -979,8 +989,9 @@ straps. Because the drops of the two levels add, the 3% static limit per rail is
 shared as 1.0% inside a slice and 2.0% in the top (7 mV and 14 mV at 0.7 V). The
 top's share is the larger one because its grid carries the current of all eight
 slices from the bumps. The top is fed from the chip's bump array, taken as a 40 um
-pitch with VDD and VSS alternating, at each bump's footprint on M9. Over 700 x 350 um
-that is about 17 x 8 bumps, half of them VDD. The M7 straps have a pitch of one
+pitch with VDD and VSS alternating, at each bump's footprint on M9. Over 720 x 360 um
+that is 18 x 9 bumps, half of them VDD. The list of bump points in the top's sign-off
+configuration is generated from the floorplan script's die size and M9 straps. The M7 straps have a pitch of one
 sixteenth of the column pitch (10.63 um), with a strap pair down the middle of each
 channel, so that the straps fall at the same place over every slice and land on its
 M6 straps.

@@ -176,6 +176,27 @@ foreach slice $slices {
   lappend taps [list $x $y $tap_net]
 }
 
+# South strip taps
+# The south row's key repeaters and configuration registers stand in the south strip, 140 um below
+# the nearest node, and the tree builder could reach them only with long wires over the slices:
+# their gated branches came 570 ps after the mean. A run from the centre down the middle column
+# channel feeds one more tap under each column.
+set core_low [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set slice_low [tcl::mathfunc::min {*}[lmap slice $slices { expr {double([[$slice getBBox] yMin]) / $dbu} }]]
+set south_y [expr {($core_low + $slice_low) / 2}]
+set south_net [wire_run $centre_net [list [list $centre_x $centre_y] [list $centre_x $south_y]] $trunk_cell]
+foreach half {0 1} {
+  set channel_x [lindex $channels [expr {2 * $half}]]
+  set half_net [wire_run $south_net [list [list $centre_x $south_y] [list $channel_x $south_y]] $trunk_cell]
+  foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+    set x [lindex $columns $column]
+    set node_net [wire_run $half_net [list [list $channel_x $south_y] [list $x $south_y]] $trunk_cell]
+    set tap_net [add_net clock_tap_net_${column}_[expr {int($south_y)}]]
+    add_buffer clock_tap_${column}_[expr {int($south_y)}] BUFx12_ASAP7_75t_L $x [expr {$south_y + 1.0}] $node_net $tap_net
+    lappend taps [list $x $south_y $tap_net]
+  }
+}
+
 # Every other sink of clk goes to the nearest tap.
 foreach iterm $sinks {
   set inst [$iterm getInst]

@@ -12,11 +12,13 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {int(round($value * $::dbu))}] }
 
 # Outline
-# A 2:1 die of 700 x 350 um. The slices fill it from the east edge with 10 um channels; what is left
+# A 2:1 die of 720 x 360 um. The slices fill it from the east edge with 10 um channels; what is left
 # on the west is the strip for dispatch and merge, and the rows are split between the north strip
-# (port registers, arbiters, crossbar) and the south strip (APB).
-set width 700.0
-set height 350.0
+# (port registers, arbiters, crossbar) and the south strip (APB). At 700 x 350 um the north strip
+# was 36.5 um, and the four port buses that cross it spilled over the north row (global route
+# overflow 127,517 after five iterations, against 36,995 here).
+set width 720.0
+set height 360.0
 set channel 10.0
 set south_strip 20.0
 set slices [lmap inst [$block getInsts] {
@@ -61,12 +63,8 @@ foreach inst $slices {
 
 # Rows in the strips and the channels
 # The placers treat ground without rows as full, so each row stops a halo short of the slices. The
-# middle channel and the channels between the columns keep their rows: the south row's pins face the
-# middle channel, so its landing registers and the repeaters of the long wires over the slices sit
-# there, next to the pins.
-# The south strip keeps rows only under the first column, beside the APB pins. Along its whole length
-# it drew the logic of the south row, whose pins lie as far from it as from the north strip, and
-# the placer split those cones between the two strips, 300 um apart.
+# middle channel and the channels between the columns keep their rows for repair buffers and the
+# south row's near stages.
 set halo 1.0
 set slice_x_low [tcl::mathfunc::min {*}[lmap inst $slices { [$inst getBBox] xMin }]]
 set slice_y_low [tcl::mathfunc::min {*}[lmap inst $slices { [$inst getBBox] yMin }]]
@@ -107,11 +105,7 @@ foreach row [$block getRows] {
   set origin [$row getOrigin]
   set orient [$row getOrient]
   odb::dbRow_destroy $row
-  if {[$box yMax] <= $slice_y_low - [um $halo]} {
-    set spans [list [list [lindex $origin 0] [um $apb_end]]]
-  } else {
-    set spans [free_spans [$box yMin] [$box yMax]]
-  }
+  set spans [free_spans [$box yMin] [$box yMax]]
   set part 0
   foreach span $spans {
     lassign $span low high
@@ -126,16 +120,40 @@ foreach row [$block getRows] {
 
 # Channel blockages
 # Soft blockages keep the global placer's logic out of the channels between the columns; repair
-# buffers and the legalizer still use their rows. The middle channel's rows run on into the west
-# strip, so they stay open along their whole length and the configuration and merge logic can sit
-# beside the south row's pins. Blocking them east of the west strip (tried) drew that logic apart
-# into the north and south strips, and placed timing fell from -0.54 to -1.30 ns.
-set core_box [$block getCoreArea]
+# buffers and the legalizer still use their rows. The middle channel stays open for the south row's
+# near stages and the repeaters of the wires that drop onto its pins. With the middle channel
+# blocked as well (tried twice), the request and crossbar logic of the south row was drawn away
+# from its pins and placed timing fell by several hundred picoseconds.
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= $slice_y_high || [$box yMax] <= $slice_y_low || [$box xMin] < $slice_x_low} continue
   set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   $blockage setSoft
+}
+
+# Taps
+# The taps go in ahead of the fixed registers below, which step over them.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 1 -halo_width_y 1
+set tap_spans [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_cell} continue
+  set box [$inst getBBox]
+  dict lappend tap_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# First x at or after the given one where a cell of this width sits clear of the row's taps
+proc clear_of_taps {row x width} {
+  set y [[$row getBBox] yMin]
+  if {![dict exists $::tap_spans $y]} {
+    return $x
+  }
+  set gap $::site_width
+  foreach span [lsort -integer -index 0 [dict get $::tap_spans $y]] {
+    lassign $span low high
+    if {$x + $width + $gap <= $low || $x >= $high + $gap} continue
+    set x [expr {$high + $gap}]
+  }
+  return $x
 }
 
 # Pins
@@ -196,6 +214,7 @@ proc anchor {names x row} {
     if {$inst eq "NULL"} {
       error "floorplan: no register $name to anchor"
     }
+    set x [clear_of_taps $row $x [[$inst getMaster] getWidth]]
     $inst setOrient [$row getOrient]
     $inst setLocation $x [$box yMin]
     $inst setPlacementStatus FIRM
@@ -220,6 +239,241 @@ for {set port 0} {$port < 4} {incr port} {
   anchor [concat $names [slice_flags [expr {2 * $port}]] [slice_flags [expr {2 * $port + 1}]]] $x $north_anchor_row
 }
 
+# Reset copies of the columns
+# Each column has its own copy of the synchronized core reset and its own core reset register, fixed
+# with the arbiter anchors above it, since one register for the whole die reached the port registers
+# of the far columns and the slices' reset pins in one cycle (-192 ps placed).
+for {set column 0} {$column < 4} {incr column} {
+  set x [um [expr {$slice_x0 + $column * ($slice_width + $channel) + $slice_width / 2.0 + 10.0}]]
+  anchor [list "rst_copy_n\\\[$column\\\]_reg" "rst_core_register_n\\\[$column\\\]_reg"] $x $north_anchor_row
+}
+
+# Result near stages
+# A slice's result credit flag and the near stage that it loads sit against its result pins (72 to
+# 77 um from its west edge), in the north strip for the north row and in the middle channel for the
+# south row. The landing registers in the west strip are a whole cycle away from them.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc rows_above {inst x count} {
+  set top [expr {[[$inst getBBox] yMax] + [um $::halo]}]
+  set found {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $top && [$box xMin] <= $x && [$box xMax] > $x} {
+      lappend found [list [$box yMin] $row]
+    }
+  }
+  return [lmap entry [lrange [lsort -integer -index 0 $found] 0 [expr {$count - 1}]] { lindex $entry 1 }]
+}
+
+proc fill_rows {names x rows width} {
+  set next 0
+  foreach row $rows {
+    set box [$row getBBox]
+    set left [expr {$x / $::site_width * $::site_width}]
+    while {$next < [llength $names]} {
+      set inst [$::block findInst [lindex $names $next]]
+      if {$inst eq "NULL"} {
+        error "floorplan: no register [lindex $names $next] to anchor"
+      }
+      set cell_width [[$inst getMaster] getWidth]
+      set left [clear_of_taps $row $left $cell_width]
+      if {$left + $cell_width > $x + $width} break
+      $inst setOrient [$row getOrient]
+      $inst setLocation $left [$box yMin]
+      $inst setPlacementStatus FIRM
+      set left [expr {$left + $cell_width + 4 * $::site_width}]
+      incr next
+    }
+  }
+  if {$next < [llength $names]} {
+    error "floorplan: room for $next of [llength $names] registers at x [expr {double($x) / $::dbu}]"
+  }
+}
+
+proc every_other {rows} {
+  set kept {}
+  foreach {row skipped} $rows {
+    lappend kept $row
+  }
+  return $kept
+}
+
+foreach inst $slices {
+  set index [slice_index $inst]
+  set pattern "^u_result_merge\\.gen_landing\\\\?\\\[$index\\\\?\\\]\\.carried_(valid|data(\\\\?\\\[\\d+\\\\?\\\])?)_reg\$"
+  set names [list "slice_result_ready\\\[$index\\\]_reg"]
+  foreach candidate [$block getInsts] {
+    if {[regexp $pattern [$candidate getName]]} {
+      lappend names [$candidate getName]
+    }
+  }
+  if {[llength $names] < 30} {
+    error "floorplan: only [llength $names] near-stage registers of slice $index"
+  }
+  set data [lsearch -inline -regexp $names {carried_data}]
+  set gate [driver_of [[[$block findInst $data] findITerm CLK] getNet]]
+  if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+    lappend names [$gate getName]
+  }
+  set x [expr {[[$inst getBBox] xMin] + [um 62.0]}]
+  fill_rows $names $x [rows_above $inst $x 4] [um 24.0]
+}
+
+# South row feeds
+# The south row's key bus and configuration copies reach it through the south strip and climb over
+# the slice on M7 to its pins, and its crossbar output registers stand in the north strip above
+# them, so that the middle channel carries little more than the result and credit wires. In the
+# middle channel, the key, configuration and crossbar wires of four slices had overflowed it
+# (36,995 after five iterations of global route, most of it there). Each key bit of a south slice
+# gets a repeater under its pin. The repeaters stay sizable, since repair stops on a held load pin
+# (RSZ-3006), so each gets room to grow.
+proc south_rows {x} {
+  set found {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $::slice_y_low - [um $::halo] && [$box xMin] <= $x && [$box xMax] > $x} {
+      lappend found [list [$box yMin] $row]
+    }
+  }
+  return [lmap entry [lsort -integer -decreasing -index 0 $found] { lindex $entry 1 }]
+}
+
+# The register that drives a net, with the inverter behind its QN and its clock gate
+proc register_cells {net} {
+  set cells {}
+  set cell [driver_of $net]
+  if {$cell ne "NULL" && [string match INV* [[$cell getMaster] getName]]} {
+    lappend cells $cell
+    set cell [driver_of [[$cell findITerm A] getNet]]
+  }
+  if {$cell eq "NULL" || ![string match {*DF*} [[$cell getMaster] getName]]} {
+    error "floorplan: net [$net getName] is not driven by a register"
+  }
+  lappend cells $cell
+  set gate [driver_of [[$cell findITerm CLK] getNet]]
+  if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+    lappend cells $gate
+  }
+  return $cells
+}
+
+# Registers that drive a slice's input pins alone, in the order of their pins from west to east
+proc pin_drivers {inst pattern} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || ![regexp $pattern $name]} continue
+    if {[llength [$net getITerms]] != 2} continue
+    set x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+    foreach cell [register_cells $net] {
+      lappend found [list $x [$cell getName]]
+    }
+  }
+  set names {}
+  foreach entry [lsort -integer -index 0 $found] {
+    if {[lindex $entry 1] ni $names} {
+      lappend names [lindex $entry 1]
+    }
+  }
+  return $names
+}
+
+set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach inst $slices {
+  set index [slice_index $inst]
+  if {$index % 2 == 0} continue
+  set west [[$inst getBBox] xMin]
+
+  # Key repeaters
+  set key_pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [regexp {^key_(data|root|set)} [[$iterm getMTerm] getName]]} {
+      lappend key_pins [list [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}] $iterm]
+    }
+  }
+  if {[llength $key_pins] != 161} {
+    error "floorplan: [llength $key_pins] key pins found on [$inst getName]"
+  }
+  set names {}
+  foreach entry [lsort -integer -index 0 $key_pins] {
+    set iterm [lindex $entry 1]
+    set net [$iterm getNet]
+    set repeater [odb::dbInst_create $block $repeater_master "south_key_repeater_${index}_[llength $names]"]
+    set feed [odb::dbNet_create $block "south_key_feed_${index}_[llength $names]"]
+    $iterm disconnect
+    $iterm connect $feed
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $feed
+    lappend names [$repeater getName]
+  }
+  set rows [south_rows [expr {$west + [um 40.0]}]]
+  fill_rows $names [expr {$west + [um 10.0]}] [lrange $rows 0 3] [um 55.0]
+
+  # Configuration copies
+  set names [pin_drivers $inst {^(cfg_|bank_limit)}]
+  if {[llength $names] < 80} {
+    error "floorplan: only [llength $names] configuration registers and gates found for [$inst getName]"
+  }
+  fill_rows $names [expr {$west + [um 40.0]}] [lrange $rows 4 end] [um 60.0]
+
+  # Crossbar output registers
+  set names [pin_drivers $inst {^rsp_(valid|slot|data|last|error)}]
+  if {[llength $names] < 265} {
+    error "floorplan: only [llength $names] crossbar output registers found for [$inst getName]"
+  }
+  foreach other $slices {
+    if {[slice_index $other] == $index - 1} {
+      set north $other
+    }
+  }
+  fill_rows $names [expr {$west + [um 88.0]}] [every_other [rows_above $north [expr {$west + [um 110.0]}] 60]] [um 70.0]
+}
+
+# South row key and configuration row registers
+# The key register's south-row copy and the configuration bus's south-row stage, with their clock
+# gates, stand together in the south strip beside the first column. Left to the placer, they spread
+# along the strip between their four loads, and the gated clock branch that reaches them all came
+# 570 ps after the mean of the tree.
+set south_feeds {}
+foreach repeater [lsort [lmap inst [$block getInsts] {
+  if {![string match south_key_repeater_* [$inst getName]]} continue
+  set inst
+}]] {
+  lappend south_feeds [[$repeater findITerm A] getNet]
+}
+foreach inst $slices {
+  if {[slice_index $inst] % 2 == 0} continue
+  foreach name [pin_drivers $inst {^cfg_(action|addr|index|data)}] {
+    set cell [$block findInst $name]
+    if {[string match *DF* [[$cell getMaster] getName]]} {
+      lappend south_feeds [[$cell findITerm D] getNet]
+    }
+  }
+}
+set names {}
+foreach net $south_feeds {
+  foreach cell [register_cells $net] {
+    if {[$cell getPlacementStatus] eq "FIRM"} continue
+    if {[$cell getName] ni $names} {
+      lappend names [$cell getName]
+    }
+  }
+}
+if {[llength $names] < 240} {
+  error "floorplan: only [llength $names] south-row key and configuration row registers found"
+}
+set column_west [expr {[um $slice_x0] + [um 105.0]}]
+fill_rows $names $column_west [south_rows $column_west] [um 52.0]
+
 # Key dispatch anchors
 # The target register drives every slice's key_valid and the same cycle's credit counts, and the
 # placer spread the target, count and round-robin registers towards their slices, so the loop from
@@ -228,11 +482,17 @@ for {set port 0} {$port < 4} {incr port} {
 # row from the middle channel up, so the loop stays within a few microns.
 # The result merge's pop reads every slice's landing flag and moves the order FIFO's pointers in
 # the same cycle, so those registers join them (-271 ps placed with the flags by their slices).
+# The landing data registers join them too: the placer drew them towards the near stages that
+# load them, and the merge multiplexer behind them then crossed the die. They fill every other row,
+# since packed row by row they left too few tracks for their own wires (global route overflow of
+# 2,784 in one 40 um square).
 set names {}
 set patterns {
   {^u_key_dispatch\.[a-z_]+(\\?\[\d+\\?\])?_reg$}
   {^u_key_dispatch\.u_order_fifo\.(read_pointer|write_pointer|stored)(\\?\[\d+\\?\])?_reg$}
-  {^u_result_merge\.(landed|merge_valid|room)(\\?\[\d+\\?\])?_reg$}
+  {^u_result_merge\.(landed|merge_valid|room|returned)(\\?\[\d+\\?\])?_reg$}
+  {^u_result_merge\.gen_landing\\?\[\d+\\?\]\.landing_data(\\?\[\d+\\?\])?_reg$}
+  {^rst_(copy|core_register)_n\\?\[4\\?\]_reg$}
   {^order_head_(select|valid)(\\?\[\d+\\?\])?_reg$}
 }
 foreach inst [$block getInsts] {
@@ -245,25 +505,25 @@ foreach inst [$block getInsts] {
 if {[llength $names] < 150} {
   error "floorplan: only [llength $names] key dispatch and merge registers found to anchor"
 }
-set west_rows [lsort -integer -index 0 [lmap row [$block getRows] {
+set west_rows [lmap entry [lsort -integer -index 0 [lmap row [$block getRows] {
   set box [$row getBBox]
   if {[$box xMin] >= [um $slice_x0] || [$box yMin] < [[$middle_anchor_row getBBox] yMin]} continue
   list [$box yMin] $row
-}]]
+}]] { lindex $entry 1 }]
 set next 0
-foreach entry $west_rows {
-  set row [lindex $entry 1]
+foreach row [every_other $west_rows] {
   set box [$row getBBox]
   set x [expr {[$box xMin] + 2 * $site_width}]
   set limit [expr {min([$box xMax], [um $slice_x0]) - 2 * $site_width}]
   while {$next < [llength $names]} {
     set inst [$block findInst [lindex $names $next]]
-    set width [[$inst getMaster] getWidth]
-    if {$x + $width > $limit} break
+    set cell_width [[$inst getMaster] getWidth]
+    set x [clear_of_taps $row $x $cell_width]
+    if {$x + $cell_width > $limit} break
     $inst setOrient [$row getOrient]
     $inst setLocation $x [$box yMin]
     $inst setPlacementStatus FIRM
-    set x [expr {$x + $width + 2 * $site_width}]
+    set x [expr {$x + $cell_width + 2 * $site_width}]
     incr next
   }
   if {$next == [llength $names]} break
@@ -271,9 +531,6 @@ foreach entry $west_rows {
 if {$next < [llength $names]} {
   error "floorplan: the west strip had room for $next of [llength $names] key dispatch and merge registers"
 }
-
-# Taps
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 1 -halo_width_y 1
 
 # Power grid
 # Rails on M1 and M2 in the strips, tied up to M7 straps that run over the whole die; M8 and M9 carry

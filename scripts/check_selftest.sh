@@ -117,6 +117,21 @@ echo "fakeram_256x64 fakeram7_64x256 fakeram_256x128" > "$scratch/kit/macros.txt
 expect kit "no fakeram_256x128" "fakeram_256x128 in the kit's macro set" \
   floorplan KIT="$scratch/kit"
 
+# Bump list of the top's sign-off configuration
+python3 scripts/power_sources.py --check > "$scratch/baseline/bumps.log" 2>&1 \
+  || { cat "$scratch/baseline/bumps.log"; echo "baseline: the bump list does not match the floorplan" >&2; exit 1; }
+mkdir -p "$scratch/bumps"
+sed '0,/\("M9", [0-9.]*, \)15\.0\]/s//\116.0]/' signoff/acl_top.toml > "$scratch/bumps/acl_top.toml"
+if python3 scripts/power_sources.py --check --config "$scratch/bumps/acl_top.toml" > "$scratch/bumps/check.log" 2>&1; then
+  echo "MISSED  bumps: planted a bump point moved by 1 um, and the check passed"
+  missed=$((missed + 1))
+elif grep -q "does not match" "$scratch/bumps/check.log"; then
+  echo "caught  bumps: planted a bump point moved by 1 um; the bump list check failed"
+else
+  echo "MISSED  bumps: planted a bump point moved by 1 um, but the check stopped without comparing"
+  missed=$((missed + 1))
+fi
+
 if ((missed)); then
   echo "check self-test: $missed planted faults were not caught" >&2
   exit 1
