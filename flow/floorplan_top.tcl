@@ -12,14 +12,18 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {int(round($value * $::dbu))}] }
 
 # Outline
-# A 2:1 die of 720 x 360 um. The slices fill it from the east edge with 10 um channels; what is left
-# on the west is the strip for dispatch and merge, and the rows are split between the north strip
-# (port registers, arbiters, crossbar) and the south strip (APB). At 700 x 350 um the north strip
-# was 36.5 um, and the four port buses that cross it spilled over the north row (global route
-# overflow 127,517 after five iterations, against 36,995 here).
-set width 720.0
-set height 360.0
+# A 2:1 die of 740 x 370 um. The slices fill it from the east edge with 10 um channels between the
+# columns and a 12 um middle channel between the rows; what is left on the west is the strip for
+# dispatch and merge, and the rows are split between the north strip (port registers, arbiters,
+# crossbar) and the south strip (APB). At 700 x 350 um the north strip was 36.5 um, and the four
+# port buses that cross it spilled over the north row (global route overflow 127,517 after five
+# iterations). At 720 x 360 um with a 10 um middle channel, the tree's global route still
+# overflowed in the north strip over the middle columns and where the middle channel meets the
+# west strip.
+set width 740.0
+set height 370.0
 set channel 10.0
+set middle_channel 12.0
 set south_strip 20.0
 set slices [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "acl_slice"} continue
@@ -34,7 +38,7 @@ set margin 2.16
 set core_right [expr {$width - $margin}]
 set core_top [expr {$height - $margin}]
 set west_strip [expr {$core_right - 4 * $slice_width - 3 * $channel - $margin}]
-set north_strip [expr {$core_top - $margin - $south_strip - 2 * $slice_height - $channel}]
+set north_strip [expr {$core_top - $margin - $south_strip - 2 * $slice_height - $middle_channel}]
 if {$west_strip < 14.0 || $north_strip < 14.0} {
   error "floorplan: the slices leave a west strip of $west_strip um and a north strip of $north_strip um"
 }
@@ -55,7 +59,7 @@ set slice_y0 [expr {$margin + $south_strip}]
 foreach inst $slices {
   set index [slice_index $inst]
   set x [expr {$slice_x0 + ($index / 2) * ($slice_width + $channel)}]
-  set y [expr {$slice_y0 + ($index % 2 == 0 ? $slice_height + $channel : 0)}]
+  set y [expr {$slice_y0 + ($index % 2 == 0 ? $slice_height + $middle_channel : 0)}]
   $inst setOrient R0
   $inst setLocation [expr {[um $x] / $track * $track}] [um $y]
   $inst setPlacementStatus FIRM

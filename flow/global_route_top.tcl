@@ -15,8 +15,12 @@ set_dont_use $dont_use_cells
 # Over the slices the router counted three M7 tracks in a 0.57 um gcell with the common 25%
 # adjustment, against nine at the layer's pitch, and the wires between the north strip and the
 # south row overflowed there. M7, the only layer they have over a slice, gets no adjustment.
+# The strips hold long parallel buses and few cells, so M2 to M6 keep 10% of their tracks for
+# the detailed router rather than 25%. Five iterations on the tree of commit bb470e9 left an
+# overflow of 1,042 at 10%, against 12,662 at 25%, and 30 iterations at 25% had not finished
+# after 55 minutes.
 set_routing_layers -signal $min_routing_layer-M8 -clock $min_clock_layer-M8
-set_global_routing_layer_adjustment $min_routing_layer-M6 0.25
+set_global_routing_layer_adjustment $min_routing_layer-M6 0.10
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 
@@ -29,8 +33,9 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
-tee -variable route_log {global_route -congestion_iterations 30 -allow_congestion \
-  -congestion_report_file $out/reports/congestion.rpt -verbose}
+# tee runs its command in a scope of its own, so the report paths are substituted here.
+tee -variable route_log "global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $out/reports/congestion.rpt -verbose"
 estimate_parasitics -global_routing
 report_stage_summary $out/reports/global_route_before_repair.txt
 
@@ -53,8 +58,8 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_m
 }
 global_route -start_incremental
 detailed_placement
-tee -variable repair_route_log {global_route -end_incremental -allow_congestion \
-  -congestion_report_file $out/reports/congestion_after_repair.rpt}
+tee -variable repair_route_log "global_route -end_incremental -allow_congestion \
+  -congestion_report_file $out/reports/congestion_after_repair.rpt"
 check_placement -verbose
 estimate_parasitics -global_routing
 unset_dont_touch [get_cells {clock_* clkbuf_* clkload*}]
