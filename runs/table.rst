@@ -249,3 +249,43 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - \-
      - \-
      - 8,471
+   * - r12
+     - 22dc77b
+     - acl_top
+     - placement (variant A, probe of 5 iterations)
+     - -99.0
+     - -8.7
+     - \-
+     - 8,480
+     - \-
+     - 7,490
+   * - r12
+     - 22dc77b
+     - acl_top
+     - clock tree (variant A)
+     - -114.0
+     - -82.5
+     - -130.8
+     - \-
+     - \-
+     - 10,275
+   * - r12
+     - bb470e9
+     - acl_top
+     - clock tree (variant C, 720 x 360 um)
+     - -63.6
+     - -3.6
+     - -22.7
+     - 12,662 (probe, 25%); 1,042 (probe, 10%)
+     - \-
+     - 9,679
+   * - r12
+     - 79b0a34
+     - acl_top
+     - clock tree (variant D, 740 x 370 um)
+     - -76.1
+     - -3.7
+     - +10.1
+     - \-
+     - \-
+     - 9,596
