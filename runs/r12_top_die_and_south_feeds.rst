@@ -129,8 +129,11 @@ The strips hold long parallel buses and few cells, so the stage now keeps 10% ba
 (740 x 370 um, a 12 um middle channel; commit 79b0a34 except for comments in the floorplan
 script) ran all 30 iterations at 10% in about 25 minutes, with overflow left, and the stage then
 stopped with ``ODB-0269 Unable to open $out/reports/congestion.rpt``: the report paths reached
-``tee`` unsubstituted. That is fixed, and the stage was running again on D's tree when this
-record was written. No detailed route has been run.
+``tee`` unsubstituted. That is fixed, and on the rerun the 30 iterations left 294 of overflow::
+
+    M2  56   M3  0   M4  69   M5  0   M6  169   M7  0   total 294   (D, 30 iterations, 10%)
+
+The stage's repair and the detailed route were still running when this record was written.
 
 Not run or left open
 --------------------

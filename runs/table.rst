@@ -289,3 +289,13 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - \-
      - \-
      - 9,596
+   * - r12
+     - 79b0a34
+     - acl_top
+     - global route (variant D, 30 iterations, 10%)
+     - \-
+     - \-
+     - \-
+     - 294
+     - \-
+     - \-
