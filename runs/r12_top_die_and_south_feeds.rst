@@ -133,7 +133,10 @@ stopped with ``ODB-0269 Unable to open $out/reports/congestion.rpt``: the report
 
     M2  56   M3  0   M4  69   M5  0   M6  169   M7  0   total 294   (D, 30 iterations, 10%)
 
-The stage's repair and the detailed route were still running when this record was written.
+The stage's repair then ran ``repair_design`` on the global route's parasitics for 47 minutes
+without finishing its first iteration (68,355 nets to check) and was stopped. The cause was not
+found; the scan enable, which still reaches about 9,000 pins as one unbuffered net at this
+stage, is the first suspect to examine. No detailed route has been run.
 
 Not run or left open
 --------------------
