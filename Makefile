@@ -19,7 +19,7 @@ rtl_inputs = $(shell python3 scripts/design_files.py $(1) files) $(wildcard desi
 
 .PHONY: kit slice-synth slice-floorplan slice-global-place slice-place slice-scan slice-cts slice-global-route slice-route \
 	slice-eco slice-final slice-views slice-abstract \
-	top-synth top-floorplan top-global-place top-place top-early-views top-slice-views top-scan top-cts top-global-route top-route top-final \
+	top-synth top-floorplan top-global-place top-place top-early-views top-slice-views top-scan top-cts top-clock-balance top-global-route top-route top-final \
 	ci-flow ci-scan check-selftest pictures picture-slice-final
 
 kit:
@@ -191,9 +191,15 @@ top-cts: top-scan
 		"$(TOP)/4_cts.odb" \
 		env LEVEL=acl_top $(OPENROAD) flow/cts_top.tcl
 
-top-global-route: top-cts
+top-clock-balance: top-cts
+	$(STAGE) 5_0_clock_balance $(TOP)/logs/5_0_clock_balance.log \
+		"$(PNR_SCRIPTS) flow/clock_route_balance_top.tcl flow/route_setup_top.tcl flow/scan_timing.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/4_cts.odb" \
+		"$(TOP)/5_0_clock_balance.odb" \
+		env LEVEL=acl_top $(OPENROAD) flow/clock_route_balance_top.tcl
+
+top-global-route: top-clock-balance
 	$(STAGE) 5_1_global_route $(TOP)/logs/5_1_global_route.log \
-		"$(PNR_SCRIPTS) flow/global_route_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/4_cts.odb" \
+		"$(PNR_SCRIPTS) flow/global_route_top.tcl flow/route_setup_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/5_0_clock_balance.odb" \
 		"$(TOP)/5_1_global_route.odb" \
 		env LEVEL=acl_top $(OPENROAD) flow/global_route_top.tcl
 

@@ -802,7 +802,11 @@ of its driver, up to the 95th percentile of the registers' arrivals, and each sl
 branch gets the stages that put its registers (the pin's arrival plus the mean of the
 slice views' shortest and longest clock tree paths) at the top registers' mean. The
 stock tree builder, given the whole net, put the clock gates and the slices on one
-macro tree and left 634 ps of skew.
+macro tree and left 634 ps of skew. These steps use wires estimated on M5. Once the top
+is routed globally, the registers behind each tap and each slice's pin are measured
+again on the route's parasitics, and the early ones get BUFx12 stages ahead of their
+tap or pin, up to the latest of them, because the north strip's groups came 60 to 90 ps
+late on routed wires.
 
 A clock gate's enable is timed at the gate's own clock pin, so in that last step the
 stages that every leaf under a gate needs go ahead of the gate, and the gate sees nearly

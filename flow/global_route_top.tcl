@@ -1,54 +1,35 @@
 # Global route of the top, repair on its parasitics, filler cells
+# The clock balance stage has routed the top once and padded the early clock groups; the stages'
+# nets are routed here with the rest. Done in one session, the balance's edits left the estimates
+# in a state that stopped repair_design with EST-0104.
 source flow/common.tcl
 set ::clock_tree_built 1
-load_checkpoint 4_cts.odb
+load_checkpoint 5_0_clock_balance.odb
 source flow/scan_timing.tcl
 source flow/summary.tcl
 set_dont_use $dont_use_cells
+source flow/route_setup_top.tcl
 
-# Routing resources
-# The global router counts a layer as blocked where the layers above and below it are both blocked:
-# with M7 as its top layer and the slices' M6 obstructed outside the band, it took away M7 over
-# most of every slice, and the north-south wires all crowded into the channels. M8 is therefore
-# given to the router with no capacity at all, so that M7 stays open over the slices and no wire
-# uses M8. Detailed routing keeps to M2 to M7.
-# Over the slices the router counted three M7 tracks in a 0.57 um gcell with the common 25%
-# adjustment, against nine at the layer's pitch, and the wires between the north strip and the
-# south row overflowed there. M7, the only layer they have over a slice, gets no adjustment.
-# The strips hold long parallel buses and few cells, so M2 to M6 keep 10% of their tracks for
-# the detailed router rather than 25%. Five iterations on the tree of commit bb470e9 left an
-# overflow of 1,042 at 10%, against 12,662 at 25%, and 30 iterations at 25% had not finished
-# after 55 minutes.
-set_routing_layers -signal $min_routing_layer-M8 -clock $min_clock_layer-M8
-set_global_routing_layer_adjustment $min_routing_layer-M6 0.10
-set_global_routing_layer_adjustment M7 0.0
-set_global_routing_layer_adjustment M8 1.0
-
-# Clock rules
-# Where a congested region remains, the router takes the non-default rule off one clock net at a
-# time and routes again; at the top that took more than half an hour without an end. The local
-# trees' nets are routed at the default width and spacing instead.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-# tee runs its command in a scope of its own, so the report paths are substituted here.
-tee -variable route_log "global_route -congestion_iterations 30 -allow_congestion \
-  -congestion_report_file $out/reports/congestion.rpt -verbose"
+route_top $out/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_stage_summary $out/reports/global_route_before_repair.txt
 
 # Repair
-# Each round of edits is legalized and rerouted incrementally. The clock tree's buffers are held
-# as in the tree stage, and released before global_connect, which skips held cells.
+# Each round of edits is legalized and rerouted incrementally; the repairs themselves run outside
+# the incremental route, which stops them with EST-0104. The clock tree's buffers are held as in
+# the tree stage, and released before global_connect, which skips held cells.
 set_dont_touch [get_cells {clock_* clkbuf_* clkload*}]
 set setup_margin 10
 set hold_margin 15
+# The case on test_mode is lifted for the repair, as in the scan stage, so that its wires are
+# buffered too.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
+set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # Should hold repair run out of buffers (RSZ-0060), the stage goes on and the summary below gives

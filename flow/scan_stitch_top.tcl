@@ -182,7 +182,7 @@ odb::dbIntProperty_create $block scan_chains $chain_count
 
 # Scan enable and test mode
 # Case analysis in the SDC hid both from buffer_ports and repair_design. Once freed, scan_en gets a
-# buffer tree for the top's flops and clock gates and the slices' pins; test_mode stays held.
+# buffer tree for the top's flops and clock gates and the slices' pins.
 source flow/scan_timing.tcl
 foreach port {scan_en test_mode} {
   set bterm [$block findBTerm $port]
@@ -196,8 +196,13 @@ foreach port {scan_en test_mode} {
   pin_buffer ${port}_buffer $bterm $port_net $buffered
 }
 
+# test_mode and the reset and clock-gate controls below it are constant under case analysis, which
+# repair_design skips. Left so, they crossed the die on one BUFx2 and had 6.9 ns of slew at global
+# route, so the case is lifted for the repair.
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
