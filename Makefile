@@ -19,7 +19,7 @@ rtl_inputs = $(shell python3 scripts/design_files.py $(1) files) $(wildcard desi
 
 .PHONY: kit slice-synth slice-floorplan slice-global-place slice-place slice-scan slice-cts slice-global-route slice-route \
 	slice-eco slice-final slice-views slice-abstract \
-	top-synth top-floorplan top-global-place top-place top-early-views top-slice-views top-scan top-cts top-clock-balance top-global-route top-route top-final \
+	top-synth top-floorplan top-global-place top-place top-early-views top-slice-views top-scan top-cts top-clock-balance top-global-route top-route top-eco top-final \
 	ci-flow ci-scan check-selftest pictures picture-slice-final
 
 kit:
@@ -203,15 +203,24 @@ top-global-route: top-clock-balance
 		"$(TOP)/5_1_global_route.odb" \
 		env LEVEL=acl_top $(OPENROAD) flow/global_route_top.tcl
 
+# The top's detailed route is the longest stage of the flow; it gets 12 of the machine's threads.
+TOP_ROUTE_THREADS := 12
+
 top-route: top-global-route
 	$(STAGE) 5_route $(TOP)/logs/5_route.log \
 		"$(PNR_SCRIPTS) flow/detail_route_top.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/5_1_global_route.odb" \
 		"$(TOP)/5_route.odb" \
-		env LEVEL=acl_top openroad -threads $(ROUTE_THREADS) -exit flow/detail_route_top.tcl
+		env LEVEL=acl_top openroad -threads $(TOP_ROUTE_THREADS) -exit flow/detail_route_top.tcl
 
-top-final: top-route
+top-eco: top-route
+	$(STAGE) 5_2_eco $(TOP)/logs/5_2_eco.log \
+		"$(PNR_SCRIPTS) flow/eco_top.tcl flow/route_setup_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/5_route.odb" \
+		"$(TOP)/5_2_eco.odb" \
+		env LEVEL=acl_top $(OPENROAD) flow/eco_top.tcl
+
+top-final: top-eco
 	$(STAGE) 6_final $(TOP)/logs/6_final.log \
-		"$(PNR_SCRIPTS) flow/final_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/5_route.odb" \
+		"$(PNR_SCRIPTS) flow/final_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/5_2_eco.odb" \
 		"$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef" \
 		env LEVEL=acl_top $(OPENROAD) flow/final_top.tcl
 	$(STAGE) 6_gds $(TOP)/logs/6_gds.log \

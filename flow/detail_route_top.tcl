@@ -7,9 +7,8 @@ set_thread_count $route_threads
 set ::clock_tree_built 1
 load_checkpoint 5_1_global_route.odb
 
-# Signals on M2 to M7; M8 and M9 carry only the supply.
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer [dict get $max_routing_layer $level] \
-  -output_drc $out/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+# Signals on M2 to M7, as load_checkpoint sets them; M8 and M9 carry only the supply.
+detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $out/reports/route_antennas.txt
 
 write_db $out/5_route.odb

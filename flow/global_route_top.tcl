@@ -20,7 +20,6 @@ report_stage_summary $out/reports/global_route_before_repair.txt
 # the tree stage, and released before global_connect, which skips held cells.
 set_dont_touch [get_cells {clock_* clkbuf_* clkload*}]
 set setup_margin 10
-set hold_margin 15
 # The case on test_mode is lifted for the repair, as in the scan stage, so that its wires are
 # buffered too.
 unset_case_analysis [get_ports test_mode]
@@ -32,11 +31,9 @@ global_route -end_incremental -allow_congestion
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-# Should hold repair run out of buffers (RSZ-0060), the stage goes on and the summary below gives
-# the hold slack that is left.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin} message]} {
-  puts "hold repair stopped: $message"
-}
+# Hold is repaired in the tree stage (15 ps margin), not here. On these
+# parasitics every hold buffer reran the incremental route over the whole die (FastRoute's edge
+# check), and 1,510 hold endpoints had not finished one pass after 30 minutes.
 global_route -start_incremental
 detailed_placement
 tee -variable repair_route_log "global_route -end_incremental -allow_congestion \
