@@ -14,8 +14,9 @@ does the lookups and is placed eight times. The top level ``acl_top`` dispatches
 keys to the slices, shares the fabric ports among them, returns results in key
 order and holds the APB configuration registers.
 
-RTL freeze status: not frozen yet. The root macro shape (section Root macro shape)
-is confirmed at RTL freeze.
+RTL freeze: the RTL is frozen at commit 5b0fd4b, its last change, with the root macro
+shape of section Root macro shape fixed. A later RTL change needs a reason from a report,
+a review finding or a failing test, and its commit names that reason.
 
 The ports, registers and software rules, given fully enough to verify from, are in
 the interface specification. This document explains the design
@@ -1019,7 +1020,7 @@ pair of macros, so it needs four banks, a four-way mux on the read data in the r
 cycle that now also carries the compares, and about 12,450 um2 of macros instead of
 5,620, more than twice the area. We take the 256-word shape. The withdrawn ``fakeram_256x128``
 is left out of the macro set that the flow builds from the installed kit, and no
-netlist may instantiate it. The choice is confirmed at RTL freeze.
+netlist may instantiate it. The shape is fixed at RTL freeze.
 
 
 Critical paths

@@ -299,3 +299,23 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - 294
      - \-
      - \-
+   * - r13
+     - dd27a3d
+     - acl_top
+     - clock tree
+     - -52.3
+     - -10.2
+     - +13.8
+     - \-
+     - \-
+     - 9,659
+   * - r13
+     - 4588ac7
+     - acl_top
+     - global route, setup repaired (hold not repaired)
+     - -63.1
+     - -48.0
+     - -47.1
+     - 44
+     - \-
+     - 9,874
