@@ -1048,10 +1048,16 @@ module acl_tb;
     responses_stale = 0;
   endtask
 
+  // The design's assertions are off until the reset pin's low level has reached every register.
+  // Its resets are synchronous, so before that its state is undefined (a netlist simulation that
+  // starts every register at one has full near stages and released resets at the first edge); from
+  // then on each assertion's own disable condition covers the resets.
   task automatic power_up();
+    $assertoff;
     rst_n = 0;
     presetn = 0;
     repeat (8) @(posedge pclk);
+    $asserton;
     #1ns;
     presetn = 1;
     @(posedge clk);
