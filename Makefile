@@ -19,7 +19,7 @@ rtl_inputs = $(shell python3 scripts/design_files.py $(1) files) $(wildcard desi
 
 .PHONY: kit slice-synth slice-floorplan slice-global-place slice-place slice-scan slice-cts slice-global-route slice-route \
 	slice-eco slice-final slice-views slice-abstract \
-	top-synth top-floorplan top-global-place top-place top-early-views top-slice-views top-scan top-cts top-clock-balance top-global-route top-route top-eco top-final \
+	top-synth top-floorplan top-global-place top-place top-early-views top-slice-views top-scan top-cts top-clock-balance top-global-route top-route top-eco top-hold-eco top-final \
 	ci-flow ci-scan check-selftest pictures picture-slice-final
 
 kit:
@@ -175,8 +175,10 @@ top-early-views: slice-abstract
 # abstract in the folder that the flow reads (top-slice-views), so the tree and the routes of the top
 # are built against the routed slice's timing and clock latency. The copies count among the stage's
 # inputs, so a later run of slice-abstract, which writes the same folder, brings the copy back.
+# On a clean build the folder and its copies do not exist yet, so only those present count.
 top-slice-views: slice-views
-	$(STAGE) slice_views $(TOP)/logs/slice_views.log "$(SLICE_FINAL_VIEWS) $(SLICE_VIEWS)" "$(SLICE_VIEWS)" \
+	mkdir -p $(SLICE)/abstract
+	$(STAGE) slice_views $(TOP)/logs/slice_views.log "$(SLICE_FINAL_VIEWS) $(wildcard $(SLICE_VIEWS))" "$(SLICE_VIEWS)" \
 		cp $(SLICE)/views/acl_slice.lef $(SLICE)/views/acl_slice_slow.lib $(SLICE)/views/acl_slice_fast.lib $(SLICE)/abstract/
 
 top-scan: top-place
@@ -204,23 +206,34 @@ top-global-route: top-clock-balance
 		env LEVEL=acl_top $(OPENROAD) flow/global_route_top.tcl
 
 # The top's detailed route is the longest stage of the flow; it gets 12 of the machine's threads.
+# TOP_ROUTE_ITERATIONS caps the router's iterations here, TOP_ECO_ROUTE_ITERATIONS in the hold ECO's
+# route; a capped run ends with the violations it has left, for a quick pass through the later stages.
 TOP_ROUTE_THREADS := 12
+TOP_ROUTE_ITERATIONS := 64
+TOP_ECO_ROUTE_ITERATIONS := $(TOP_ROUTE_ITERATIONS)
 
 top-route: top-global-route
 	$(STAGE) 5_route $(TOP)/logs/5_route.log \
 		"$(PNR_SCRIPTS) flow/detail_route_top.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/5_1_global_route.odb" \
 		"$(TOP)/5_route.odb" \
-		env LEVEL=acl_top openroad -threads $(TOP_ROUTE_THREADS) -exit flow/detail_route_top.tcl
+		env LEVEL=acl_top ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) openroad -threads $(TOP_ROUTE_THREADS) -exit flow/detail_route_top.tcl
 
 top-eco: top-route
 	$(STAGE) 5_2_eco $(TOP)/logs/5_2_eco.log \
 		"$(PNR_SCRIPTS) flow/eco_top.tcl flow/route_setup_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/5_route.odb" \
-		"$(TOP)/5_2_eco.odb" \
+		"$(TOP)/5_2_eco.odb $(TOP)/objects/5_route.spef" \
 		env LEVEL=acl_top $(OPENROAD) flow/eco_top.tcl
 
-top-final: top-eco
+# Hold repair on the routed top, with the incremental routes; the detailed router's thread count
+top-hold-eco: top-eco
+	$(STAGE) 5_3_hold_eco $(TOP)/logs/5_3_hold_eco.log \
+		"$(PNR_SCRIPTS) flow/hold_eco_top.tcl flow/route_setup_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/5_2_eco.odb $(TOP)/objects/5_route.spef" \
+		"$(TOP)/5_3_hold_eco.odb" \
+		env LEVEL=acl_top ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) openroad -threads $(TOP_ROUTE_THREADS) -exit flow/hold_eco_top.tcl
+
+top-final: top-hold-eco
 	$(STAGE) 6_final $(TOP)/logs/6_final.log \
-		"$(PNR_SCRIPTS) flow/final_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/5_2_eco.odb" \
+		"$(PNR_SCRIPTS) flow/final_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/5_3_hold_eco.odb" \
 		"$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef" \
 		env LEVEL=acl_top $(OPENROAD) flow/final_top.tcl
 	$(STAGE) 6_gds $(TOP)/logs/6_gds.log \

@@ -44,8 +44,6 @@ unset_dont_touch [get_cells {clock_* clkbuf_* clkload*}]
 
 # Filler cells
 # They go in before detailed routing, so that the router sees the decaps' M1 shapes.
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

@@ -17,6 +17,10 @@ set_global_routing_layer_adjustment $min_routing_layer-M6 0.10
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 
+# Filler cells, placed before detailed routing so that the router sees the decaps' M1 shapes
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 # Clock rules
 # Where a congested region remains, the router takes the non-default rule off one clock net at a
 # time and routes again; at the top that took more than half an hour without an end. The local
