@@ -319,3 +319,43 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - 44
      - \-
      - 9,874
+   * - r14
+     - 0372646
+     - acl_slice
+     - views, sign-off (clean rebuild)
+     - +10.5
+     - 0.0
+     - +3.0
+     - 0
+     - 0
+     - 4,771
+   * - r14
+     - addaa15
+     - acl_top
+     - detailed placement
+     - -73.0
+     - -13.0
+     - \-
+     - \-
+     - \-
+     - 7,563
+   * - r14
+     - addaa15
+     - acl_top
+     - clock tree
+     - -35.2
+     - -1.9
+     - +14.7
+     - \-
+     - \-
+     - 9,764
+   * - r14
+     - addaa15
+     - acl_top
+     - global route, setup repaired (hold not repaired)
+     - -24.5
+     - -0.7
+     - -41.8
+     - 16
+     - \-
+     - 9,971
