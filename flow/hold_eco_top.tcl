@@ -64,13 +64,19 @@ set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 
 set_dont_touch [get_cells {clock_* clkbuf_* clkload*}]
 # The repair runs outside an incremental route: inside one it stops with EST-0104 (inconsistent
 # parasitics state), as in the global route stage.
-# Only the new buffers are legalized: every cell placed before the repair is locked meanwhile, so
-# that no other cell moves and loses the access to its pins that the router had found.
+# Only the new buffers and the resized cells are legalized: every other cell placed before the
+# repair is locked meanwhile, so that it keeps the access to its pins that the router had found.
+# On the top, locking the resized cells too left five of them overlapping (DPL-0033).
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 remove_fillers
 repair_timing -hold -hold_margin $hold_margin -verbose
 set statuses [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $places [$inst getName]]} {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [[$inst getMaster] getName] eq [dict get $masters $name]} {
     dict set statuses [$inst getName] [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }

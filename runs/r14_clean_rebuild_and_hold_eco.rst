@@ -112,4 +112,26 @@ Top, detailed route
 For a first pass through the later stages in this session, the top's detailed route was capped
 (``make top-final TOP_ROUTE_ITERATIONS=1 TOP_ECO_ROUTE_ITERATIONS=0``): two iterations in the
 route stage, one in the hold ECO. The first iteration took 43 minutes at 12 threads (peak
-26.5 GB) and left 80,261 violations.
+26.5 GB) and left 80,261 violations; the second took as long and left 35,666, spread over M2 to
+M5 (end-of-line keep-out 15,959, shorts 7,098, metal spacing 5,914, end-of-line 3,755, cut
+spacing 2,043). The stage took 90 minutes and found no antenna violation. At that rate a route
+to convergence needs several hours, which this session did not have.
+
+The setup ECO (``make top-eco``, 14 minutes) read the capped route's extracted parasitics:
+-217.7 ps of setup (TNS -328.2 ns) and -102.7 ps (SS) and -101.5 ps (FF) of hold, on wires
+that still hold the violations above, so these figures are indicative only. Swaps to SLVT on
+4,254 cells took setup to -93.6 ps (TNS -14.8 ns); 4,253 of 67,971 cells (6.26%) are SLVT.
+
+The hold ECO (``make top-hold-eco``) found 3,070 hold endpoints, inserted 157 buffers and
+resized 5 cells, and stopped at -29.9 ps (RSZ-0064, within the margin only where setup allowed).
+Legalization then failed (DPL-0033, five overlaps): the five resized cells had been locked in
+place with the rest. The stage now locks only cells whose master is unchanged; that version has
+not been run. So the top has no final database, GDS or sign-off run from this round.
+
+Not run or left open
+--------------------
+
+- The top's detailed route to convergence, the hold ECO with the fix above, the final stage,
+  GDS, the top's sign-off run, flat timing and the scan shift through the top's chains.
+- A whole sign-off run of the slice after the bench change (``gatesim`` alone was rerun).
+- The cause of the top's better placement in the clean build (-73.0 ps against -122.3 ps).

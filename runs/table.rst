@@ -359,3 +359,13 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - 16
      - \-
      - 9,971
+   * - r14
+     - addaa15
+     - acl_top
+     - detailed route capped at two iterations, setup ECO (extracted)
+     - -93.6
+     - -14.8
+     - -102.7
+     - \-
+     - 35,666 (router)
+     - 9,972
