@@ -19,7 +19,7 @@ rtl_inputs = $(shell python3 scripts/design_files.py $(1) files) $(wildcard desi
 
 .PHONY: kit slice-synth slice-floorplan slice-global-place slice-place slice-scan slice-cts slice-global-route slice-route \
 	slice-eco slice-final slice-views slice-abstract \
-	top-synth top-floorplan top-global-place top-place top-early-views top-slice-views top-scan top-cts top-clock-balance top-global-route top-route top-eco top-hold-eco top-final \
+	top-synth top-floorplan top-global-place top-place top-scan top-cts top-clock-balance top-global-route top-route top-eco top-hold-eco top-final \
 	ci-flow ci-scan check-selftest pictures picture-slice-final
 
 kit:
@@ -112,103 +112,80 @@ slice-views: slice-final
 	cp $(SLICE)/6_final.spef $(SLICE)/views/acl_slice.spef
 	ls -l $(SLICE_FINAL_VIEWS)
 
-# Early views from the placed slice for the top's floorplan, until the routed slice's views replace
-# them; each corner in a session of its own.
-SLICE_ABSTRACT_SOURCE ?= 3_place.odb
-slice-abstract: slice-place
+# Views of the slice after its tree, for the top's floorplan, placement, tree and routes, while the
+# slice is routed; each corner in a session of its own. They hold the slice's clock tree, timed
+# on placement estimates, so the top's tree is balanced against nearly the routed insertion.
+SLICE_ABSTRACT_SOURCE ?= 4_cts.odb
+slice-abstract: slice-cts
 	$(STAGE) abstract_slow $(SLICE)/logs/abstract_slow.log \
 		"$(PNR_SCRIPTS) flow/abstract.tcl constraints/acl_slice.func.sdc $(SLICE)/$(SLICE_ABSTRACT_SOURCE)" \
 		"$(SLICE)/abstract/acl_slice_slow.lib $(SLICE)/abstract/acl_slice.lef" \
-		env LEVEL=acl_slice CORNER=slow SOURCE=$(SLICE_ABSTRACT_SOURCE) $(OPENROAD) flow/abstract.tcl
+		env LEVEL=acl_slice CORNER=slow SOURCE=$(SLICE_ABSTRACT_SOURCE) CLOCK_TREE=1 $(OPENROAD) flow/abstract.tcl
 	$(STAGE) abstract_fast $(SLICE)/logs/abstract_fast.log \
 		"$(PNR_SCRIPTS) flow/abstract.tcl constraints/acl_slice.func.sdc $(SLICE)/$(SLICE_ABSTRACT_SOURCE)" \
 		"$(SLICE)/abstract/acl_slice_fast.lib" \
-		env LEVEL=acl_slice CORNER=fast SOURCE=$(SLICE_ABSTRACT_SOURCE) $(OPENROAD) flow/abstract.tcl
+		env LEVEL=acl_slice CORNER=fast SOURCE=$(SLICE_ABSTRACT_SOURCE) CLOCK_TREE=1 $(OPENROAD) flow/abstract.tcl
 
 # Top
 
 TOP := build/acl_top
 SLICE_VIEWS := $(SLICE)/abstract/acl_slice.lef $(SLICE)/abstract/acl_slice_slow.lib $(SLICE)/abstract/acl_slice_fast.lib
+ROUTED_SLICE_VIEWS := $(SLICE)/views/acl_slice.lef $(SLICE)/views/acl_slice_slow.lib $(SLICE)/views/acl_slice_fast.lib
 
 top-synth: kit
 	$(STAGE) 1_synth $(TOP)/logs/1_synth.log \
 		"$(SYNTH_SCRIPTS) $(KIT) $(call rtl_inputs,acl_top)" "$(TOP)/1_synth.v" \
 		env LEVEL=acl_top $(YOSYS) flow/synth.tcl
 
-# The routed slice's views are the top's before it is floorplanned; for early work on the abstract
-# alone, run with -o top-slice-views after make top-early-views.
-top-floorplan: top-synth top-slice-views
+# The top is built against the slice's post-tree views up to its detailed route (SLICE_VIEWS), and its
+# ECO stages and sign-off read the routed slice's views. The two abstract LEFs must agree but for
+# the threshold implants' obstructions, which follow the cells below them.
+top-floorplan: top-synth slice-abstract
 	$(STAGE) 2_floorplan $(TOP)/logs/2_floorplan.log \
 		"$(PNR_SCRIPTS) flow/floorplan_top.tcl flow/scan_replace.tcl $(KIT) $(SLICE_VIEWS) $(TOP)/1_synth.v" \
 		"$(TOP)/2_floorplan.odb" \
-		env LEVEL=acl_top $(OPENROAD) flow/floorplan_top.tcl
+		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract $(OPENROAD) flow/floorplan_top.tcl
 
 top-global-place: top-floorplan
 	$(STAGE) 3_1_global_place $(TOP)/logs/3_1_global_place.log \
 		"$(PNR_SCRIPTS) flow/global_place.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/2_floorplan.odb" \
 		"$(TOP)/3_1_global_place.odb" \
-		env LEVEL=acl_top $(OPENROAD) flow/global_place.tcl
+		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract $(OPENROAD) flow/global_place.tcl
 
 top-place: top-global-place
 	$(STAGE) 3_place $(TOP)/logs/3_place.log \
 		"$(PNR_SCRIPTS) flow/detail_place.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/3_1_global_place.odb" \
 		"$(TOP)/3_place.odb" \
-		env LEVEL=acl_top $(OPENROAD) flow/detail_place.tcl
-
-# The early abstract comes from the slice before its clock tree: its clock pin carries the whole
-# unbuffered clock net (some 800 fF) and a tree latency of several hundred ps that its output arcs
-# do not contain. The top's tree builder then piled up 2.9 ns of buffers toward the slices and
-# delayed every register to match, and the top saw the slice's outputs early. Until the routed
-# slice's views replace it, the top reads the abstract with that latency set to zero, which models
-# a tree balanced to the slice's registers, and with the input capacitance of the slice's root
-# clock buffer (BUFx12) on the clock pin.
-ROOT_BUFFER_CAP = $(shell awk '/cell *\(BUFx12_ASAP7_75t_L\)/{f=1} f&&/pin *\(A\)/{g=1} g&&/capacitance/{print $$3+0; exit}' \
-	build/kit/lib/asap7sc7p5t_INVBUF_LVT_$(1)_nldm_220122.lib)
-top-early-views: slice-abstract
-	sed -i -e '/_clock_tree_path;/,+6s/values("[-0-9.]*")/values("0.00000")/' \
-		-e '/pin("clk")/,+3s/capacitance : [0-9.]*;/capacitance : $(call ROOT_BUFFER_CAP,SS);/' $(SLICE)/abstract/acl_slice_slow.lib
-	sed -i -e '/_clock_tree_path;/,+6s/values("[-0-9.]*")/values("0.00000")/' \
-		-e '/pin("clk")/,+3s/capacitance : [0-9.]*;/capacitance : $(call ROOT_BUFFER_CAP,FF);/' $(SLICE)/abstract/acl_slice_fast.lib
-	grep -A3 'pin("clk")' $(SLICE)/abstract/acl_slice_slow.lib $(SLICE)/abstract/acl_slice_fast.lib | grep capacitance
-
-# The top's back end. Once the slice is routed, its hand-off views take the place of the early
-# abstract in the folder that the flow reads (top-slice-views), so the tree and the routes of the top
-# are built against the routed slice's timing and clock latency. The copies count among the stage's
-# inputs, so a later run of slice-abstract, which writes the same folder, brings the copy back.
-# On a clean build the folder and its copies do not exist yet, so only those present count.
-top-slice-views: slice-views
-	mkdir -p $(SLICE)/abstract
-	$(STAGE) slice_views $(TOP)/logs/slice_views.log "$(SLICE_FINAL_VIEWS) $(wildcard $(SLICE_VIEWS))" "$(SLICE_VIEWS)" \
-		cp $(SLICE)/views/acl_slice.lef $(SLICE)/views/acl_slice_slow.lib $(SLICE)/views/acl_slice_fast.lib $(SLICE)/abstract/
+		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract $(OPENROAD) flow/detail_place.tcl
 
 top-scan: top-place
 	$(STAGE) 3_scan $(TOP)/logs/3_scan.log \
 		"$(PNR_SCRIPTS) flow/scan_stitch_top.tcl flow/scan_timing.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/3_place.odb" \
 		"$(TOP)/3_scan.odb $(TOP)/reports/scan_chains.txt" \
-		env LEVEL=acl_top $(OPENROAD) flow/scan_stitch_top.tcl
+		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract $(OPENROAD) flow/scan_stitch_top.tcl
 
 top-cts: top-scan
 	$(STAGE) 4_cts $(TOP)/logs/4_cts.log \
 		"$(PNR_SCRIPTS) flow/cts_top.tcl flow/clock_trunk_top.tcl flow/clock_balance_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/3_scan.odb" \
 		"$(TOP)/4_cts.odb" \
-		env LEVEL=acl_top $(OPENROAD) flow/cts_top.tcl
+		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract $(OPENROAD) flow/cts_top.tcl
 
 top-clock-balance: top-cts
 	$(STAGE) 5_0_clock_balance $(TOP)/logs/5_0_clock_balance.log \
 		"$(PNR_SCRIPTS) flow/clock_route_balance_top.tcl flow/route_setup_top.tcl flow/scan_timing.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/4_cts.odb" \
 		"$(TOP)/5_0_clock_balance.odb" \
-		env LEVEL=acl_top $(OPENROAD) flow/clock_route_balance_top.tcl
+		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract $(OPENROAD) flow/clock_route_balance_top.tcl
 
 top-global-route: top-clock-balance
 	$(STAGE) 5_1_global_route $(TOP)/logs/5_1_global_route.log \
 		"$(PNR_SCRIPTS) flow/global_route_top.tcl flow/route_setup_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/5_0_clock_balance.odb" \
 		"$(TOP)/5_1_global_route.odb" \
-		env LEVEL=acl_top $(OPENROAD) flow/global_route_top.tcl
+		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract $(OPENROAD) flow/global_route_top.tcl
 
-# The top's detailed route is the longest stage of the flow; it gets 12 of the machine's threads.
+# The top's detailed route is the longest stage of the flow; it gets 14 of the machine's 15 threads.
 # TOP_ROUTE_ITERATIONS caps the router's iterations here, TOP_ECO_ROUTE_ITERATIONS in the hold ECO's
 # route; a capped run ends with the violations it has left, for a quick pass through the later stages.
-TOP_ROUTE_THREADS := 12
+TOP_ROUTE_THREADS := 14
 TOP_ROUTE_ITERATIONS := 64
 TOP_ECO_ROUTE_ITERATIONS := $(TOP_ROUTE_ITERATIONS)
 
@@ -216,26 +193,27 @@ top-route: top-global-route
 	$(STAGE) 5_route $(TOP)/logs/5_route.log \
 		"$(PNR_SCRIPTS) flow/detail_route_top.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/5_1_global_route.odb" \
 		"$(TOP)/5_route.odb" \
-		env LEVEL=acl_top ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) openroad -threads $(TOP_ROUTE_THREADS) -exit flow/detail_route_top.tcl
+		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) openroad -threads $(TOP_ROUTE_THREADS) -exit flow/detail_route_top.tcl
 
-top-eco: top-route
+top-eco: top-route slice-views
+	bash scripts/same_abstract.sh $(SLICE)/abstract/acl_slice.lef $(SLICE)/views/acl_slice.lef
 	$(STAGE) 5_2_eco $(TOP)/logs/5_2_eco.log \
-		"$(PNR_SCRIPTS) flow/eco_top.tcl flow/route_setup_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/5_route.odb" \
+		"$(PNR_SCRIPTS) flow/eco_top.tcl flow/route_setup_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(ROUTED_SLICE_VIEWS) $(TOP)/5_route.odb" \
 		"$(TOP)/5_2_eco.odb $(TOP)/objects/5_route.spef" \
-		env LEVEL=acl_top $(OPENROAD) flow/eco_top.tcl
+		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/views $(OPENROAD) flow/eco_top.tcl
 
 # Hold repair on the routed top, with the incremental routes; the detailed router's thread count
 top-hold-eco: top-eco
 	$(STAGE) 5_3_hold_eco $(TOP)/logs/5_3_hold_eco.log \
-		"$(PNR_SCRIPTS) flow/hold_eco_top.tcl flow/route_setup_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/5_2_eco.odb $(TOP)/objects/5_route.spef" \
+		"$(PNR_SCRIPTS) flow/hold_eco_top.tcl flow/route_setup_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(ROUTED_SLICE_VIEWS) $(TOP)/5_2_eco.odb $(TOP)/objects/5_route.spef" \
 		"$(TOP)/5_3_hold_eco.odb" \
-		env LEVEL=acl_top ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) openroad -threads $(TOP_ROUTE_THREADS) -exit flow/hold_eco_top.tcl
+		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/views ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) openroad -threads $(TOP_ROUTE_THREADS) -exit flow/hold_eco_top.tcl
 
 top-final: top-hold-eco
 	$(STAGE) 6_final $(TOP)/logs/6_final.log \
-		"$(PNR_SCRIPTS) flow/final_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/5_3_hold_eco.odb" \
+		"$(PNR_SCRIPTS) flow/final_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(ROUTED_SLICE_VIEWS) $(TOP)/5_3_hold_eco.odb" \
 		"$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef" \
-		env LEVEL=acl_top $(OPENROAD) flow/final_top.tcl
+		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/views $(OPENROAD) flow/final_top.tcl
 	$(STAGE) 6_gds $(TOP)/logs/6_gds.log \
 		"flow/gds_top.sh $(KIT) $(TOP)/6_final.def $(SLICE)/views/acl_slice.lef $(SLICE)/6_final.gds" "$(TOP)/6_final.gds" \
 		bash flow/gds_top.sh
@@ -263,7 +241,7 @@ check-selftest: slice-scan top-synth
 
 pictures: slice-place top-place
 	env LEVEL=acl_slice $(OPENROAD) flow/picture.tcl > $(SLICE)/logs/picture.log 2>&1 || { tail -n 20 $(SLICE)/logs/picture.log; exit 1; }
-	env LEVEL=acl_top $(OPENROAD) flow/picture.tcl > $(TOP)/logs/picture.log 2>&1 || { tail -n 20 $(TOP)/logs/picture.log; exit 1; }
+	env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract $(OPENROAD) flow/picture.tcl > $(TOP)/logs/picture.log 2>&1 || { tail -n 20 $(TOP)/logs/picture.log; exit 1; }
 	ls -l $(SLICE)/reports/place.png $(TOP)/reports/place.png
 
 picture-slice-final: slice-final

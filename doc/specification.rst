@@ -813,6 +813,14 @@ A clock gate's enable is timed at the gate's own clock pin, so in that last step
 stages that every leaf under a gate needs go ahead of the gate, and the gate sees nearly
 the clock of its registers.
 
+The top reads the slice as a hardened block with its own timing views. Its floorplan,
+placement, tree and routes use views written from the slice after the slice's own tree,
+timed on placement estimates, so that the top can be built while the slice is routed.
+The top's ECO stages and its sign-off read the routed slice's views. The two abstract LEFs
+must agree on every layer but the threshold implants, whose obstructions follow the
+slice's cells, and the flow stops if they do not. The slice's clock tree paths in the
+two sets are given in the run records, since the top's tree is balanced on the first.
+
 
 Scan, clock gating and threshold voltage
 ========================================

@@ -13,9 +13,9 @@ foreach lib [cell_libs SLVT $corner] {
 read_db $out/$::env(SOURCE)
 file mkdir $views
 
-# A routed source comes with its tree and extracted parasitics; an early one is timed with an
-# ideal clock and placement estimates.
-if {[info exists ::env(SPEF)]} {
+# A routed source comes with its tree and extracted parasitics, one after the tree (CLOCK_TREE) with
+# placement estimates; an earlier one is timed with an ideal clock.
+if {[info exists ::env(SPEF)] || [info exists ::env(CLOCK_TREE)]} {
   set ::clock_tree_built 1
 }
 

@@ -178,7 +178,7 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 # Slices
-set library [open build/acl_slice/abstract/acl_slice_slow.lib]
+set library [open $slice_views/acl_slice_slow.lib]
 set text [read $library]
 close $library
 set tree_paths {}

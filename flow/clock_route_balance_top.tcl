@@ -101,7 +101,7 @@ set dbu [$block getDbUnitsPerMicron]
 set slices [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "acl_slice" ? $inst : [continue]} }]
 
 # The slice's own insertion, as in the tree stage's balance
-set library [open build/acl_slice/abstract/acl_slice_slow.lib]
+set library [open $slice_views/acl_slice_slow.lib]
 set text [read $library]
 close $library
 set tree_paths {}

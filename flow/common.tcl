@@ -6,14 +6,18 @@ set out build/$level
 file mkdir $out/reports
 set_thread_count $threads
 
+# The top reads the slice's views from SLICE_VIEWS: the post-tree views up to its detailed route,
+# the routed slice's views from its ECO on.
+set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/acl_slice/views"}]
+
 proc read_lefs {} {
-  global level tech_lef cell_lefs macro_lefs
+  global level tech_lef cell_lefs macro_lefs slice_views
   read_lef $tech_lef
   foreach lef $cell_lefs {
     read_lef $lef
   }
   if {$level eq "acl_top"} {
-    read_lef build/acl_slice/abstract/acl_slice.lef
+    read_lef $slice_views/acl_slice.lef
   } else {
     foreach lef $macro_lefs {
       read_lef $lef
@@ -23,7 +27,7 @@ proc read_lefs {} {
 
 # Both corners; the top reads each slice as a hardened block with its own views.
 proc read_libs {{corners {}}} {
-  global level macro_libs corner_names
+  global level macro_libs corner_names slice_views
   if {![llength $corners]} {
     set corners $corner_names
   }
@@ -33,7 +37,7 @@ proc read_libs {{corners {}}} {
       read_liberty -corner $corner $lib
     }
     if {$level eq "acl_top"} {
-      read_liberty -corner $corner build/acl_slice/abstract/acl_slice_$corner.lib
+      read_liberty -corner $corner $slice_views/acl_slice_$corner.lib
     } else {
       foreach lib $macro_libs {
         read_liberty -corner $corner $lib

@@ -7,8 +7,10 @@ set_thread_count $route_threads
 set ::clock_tree_built 1
 load_checkpoint 5_1_global_route.odb
 
-# Signals on M2 to M7, as load_checkpoint sets them; M8 and M9 carry only the supply.
-detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+# Signals on M2 to M7, as load_checkpoint sets them; M8 and M9 carry only the supply. The router
+# writes its violations after every iteration, so that a long run can be read while it goes on.
+detailed_route -output_drc $out/reports/route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $out/reports/route_antennas.txt
 
 write_db $out/5_route.odb
