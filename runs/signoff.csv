@@ -1,7 +1,7 @@
 name,figure,value
-acl_slice,bench_key_interval_cycles,4.001
+acl_slice,bench_key_interval_cycles,3.999
 acl_slice,bench_key_to_request_cycles,8
-acl_slice,bench_response_to_request_cycles,4
+acl_slice,bench_response_to_request_cycles,5
 acl_slice,cell_area_um2,4770.63
 acl_slice,core_area_um2,21066.4
 acl_slice,die_area_um2,22342.2
@@ -9,7 +9,7 @@ acl_slice,excepted_endpoints,0
 acl_slice,exceptions,4
 acl_slice,hold_slack_ns,0.002963
 acl_slice,period_ns,1
-acl_slice,power_mw,54.1292
+acl_slice,power_mw,54.3143
 acl_slice,setup_slack_ns,0.010476
 acl_slice,synth_cells,28329
 acl_slice,timed_endpoints,21183
