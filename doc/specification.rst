@@ -910,18 +910,21 @@ through the M5 straps, which alone would use up the slice's drop budget.
 Top
 ---
 
-The top is a 2:1 rectangle of 740 x 370 um. The slices sit in two rows of four, all
+The top is a 2:1 rectangle of 780 x 390 um. The slices sit in two rows of four, all
 R0, with 10 um channels between the columns and a 12 um middle channel between the
 rows (the limit is 12 um). Four slices and three channels make 4 x 160.1 + 3 x 10 =
-670 um across, which leaves a west strip of 65.5 um inside the 2.16 um core margin.
-Two rows and the middle channel make 2 x 139.6 + 12 = 291 um, which leaves 54.5 um for
-the north strip over a 20 um south strip. Each strip is as narrow as its routing allows, since the strips are limited by
-wires, not cells. The north strip sets the die. Four 267-bit port buses run along it
-to the crossbar multiplexers of all eight slices, and at 700 x 350 um (a north strip
-of 36.5 um) they spilled over the north-row slices, where only the M6 band is free. At
-720 x 360 um the global route after the tree still overflowed there and where the
+670 um across, which leaves a west strip of 105.5 um inside the 2.16 um core margin.
+Two rows and the middle channel make 2 x 139.6 + 12 = 291 um, which leaves 74.5 um for
+the north strip over a 20 um south strip. Each strip is as narrow as its routing allows,
+since the strips are limited by wires, not cells. The north strip sets the die. Four
+267-bit port buses run along it to the crossbar multiplexers of all eight slices, and
+its horizontal tracks are on M2, M4 and M6 only. At 700 x 350 um (a north strip of
+36.5 um) the buses spilled over the north-row slices, where only the M6 band is free.
+At 720 x 360 um the global route after the tree still overflowed there and where the
 middle channel, which carries the south row's result and credit wires, meets the west
-strip.
+strip. At 740 x 370 um (54.5 um) the global route passed with little overflow, but the
+detailed router could not fit the strip's wires beside the crossbar's cell pins, and 89%
+of its violations after two iterations lay in the north strip on M2 to M4.
 
 The north strip holds the port registers, request arbiters and crossbar beside the
 fabric ports, which take 1,248 pins on the north edge. Column p holds slices 2p
@@ -1005,8 +1008,8 @@ straps. Because the drops of the two levels add, the 3% static limit per rail is
 shared as 1.0% inside a slice and 2.0% in the top (7 mV and 14 mV at 0.7 V). The
 top's share is the larger one because its grid carries the current of all eight
 slices from the bumps. The top is fed from the chip's bump array, taken as a 40 um
-pitch with VDD and VSS alternating, at each bump's footprint on M9. Over 740 x 370 um
-that is 18 x 9 bumps, half of them VDD. The list of bump points in the top's sign-off
+pitch with VDD and VSS alternating, at each bump's footprint on M9. Over 780 x 390 um
+that is 19 x 10 bumps, half of them VDD. The list of bump points in the top's sign-off
 configuration is generated from the floorplan script's die size and M9 straps. The M7 straps have a pitch of one
 sixteenth of the column pitch (10.63 um), with a strap pair down the middle of each
 channel, so that the straps fall at the same place over every slice and land on its

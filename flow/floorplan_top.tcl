@@ -12,16 +12,18 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {int(round($value * $::dbu))}] }
 
 # Outline
-# A 2:1 die of 740 x 370 um. The slices fill it from the east edge with 10 um channels between the
+# A 2:1 die of 780 x 390 um. The slices fill it from the east edge with 10 um channels between the
 # columns and a 12 um middle channel between the rows; what is left on the west is the strip for
 # dispatch and merge, and the rows are split between the north strip (port registers, arbiters,
 # crossbar) and the south strip (APB). At 700 x 350 um the north strip was 36.5 um, and the four
 # port buses that cross it spilled over the north row (global route overflow 127,517 after five
 # iterations). At 720 x 360 um with a 10 um middle channel, the tree's global route still
 # overflowed in the north strip over the middle columns and where the middle channel meets the
-# west strip.
-set width 740.0
-set height 370.0
+# west strip. At 740 x 370 um (a north strip of 54.5 um) the global route left 49 of overflow, but
+# the detailed route left 37,150 violations after two iterations, 89% of them in the north strip
+# on M2 to M4, where the port buses run beside the crossbar's cells.
+set width 780.0
+set height 390.0
 set channel 10.0
 set middle_channel 12.0
 set south_strip 20.0
