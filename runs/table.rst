@@ -369,3 +369,73 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - \-
      - 35,666 (router)
      - 9,972
+   * - r15
+     - 7027b95
+     - acl_slice
+     - views, sign-off (clean rebuild, record figures refreshed)
+     - +10.5
+     - 0.0
+     - +3.0
+     - 0
+     - 0
+     - 4,771
+   * - r15
+     - 7027b95
+     - acl_top
+     - detailed placement (slice's post-tree views)
+     - -109.9
+     - -4.8
+     - \-
+     - \-
+     - \-
+     - 7,533
+   * - r15
+     - 7027b95
+     - acl_top
+     - clock tree
+     - -49.9
+     - -2.6
+     - +11.0
+     - \-
+     - \-
+     - 9,590
+   * - r15
+     - 7027b95
+     - acl_top
+     - global route, setup repaired (hold not repaired)
+     - -81.4
+     - -55.9
+     - -39.0
+     - 49
+     - \-
+     - 9,786
+   * - r15
+     - 7027b95
+     - acl_top
+     - detailed route, stopped in the third iteration
+     - \-
+     - \-
+     - \-
+     - \-
+     - 37,150 (router)
+     - 9,786
+   * - r15
+     - 7027b95 + die 780 x 390 um
+     - acl_top
+     - detailed placement (trial)
+     - -67.1
+     - -3.0
+     - \-
+     - \-
+     - \-
+     - 7,679
+   * - r15
+     - 7027b95 + die 780 x 390 um
+     - acl_top
+     - clock tree (trial)
+     - -12.2
+     - -0.09
+     - +14.8
+     - \-
+     - \-
+     - 9,618
