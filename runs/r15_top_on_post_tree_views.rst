@@ -60,8 +60,10 @@ checks, gate simulation included, and failed ``record`` alone::
 ``runs/signoff.csv`` still held the r09 figures, from before the crossbar's output register
 of r11. It now holds this run's (commit 7fe2879).
 
-A second whole run on commit 7fe2879 was started with the refreshed figures; its verdict is
-not in this record yet.
+A second whole run on commit 7fe2879 (100 minutes, also beside the top's stages) ended::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS acl_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 Top, floorplan to global route
 ------------------------------
