@@ -203,7 +203,11 @@ the floorplan with the same views, in a separate checkout and build folder:
 Its global route left 107 of overflow (M2 46, M4 16, M5 1, M6 44), all of it in the middle
 channel but 3, most of it at x 250 to 270 um, where the middle channel meets the channel east
 of the first column, and none in the north strip. Overall M2 and M4 were 20.5% used (27.1% and
-27.8% at 740 x 370 um). Its setup repair had not finished when this was written.
+27.8% at 740 x 370 um). Before repair setup read -213.4 ps (TNS -216.7 ns; -307.8 ps and
+-320.6 ns at 740 x 370 um). After repair it read -56.0 ps (TNS -7.9 ns; -81.4 ps and -55.9 ns),
+with hold -30.8 ps (SS) and -35.9 ps (FF), 83,550 cells and 9,819 um2 of cells. The stage took
+89 minutes. The worst path again starts at a crossbar input register's ``out_valid``
+(port 3), this time ending at ``slice_rsp_data[376]``.
 
 The taller die is now the floorplan (commit 8a3f74e), on the evidence of the detailed
 route's markers at 740 x 370 um and of the placed and tree figures above. Its detailed route has

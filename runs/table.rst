@@ -439,3 +439,13 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - \-
      - \-
      - 9,618
+   * - r15
+     - 7027b95 + die 780 x 390 um
+     - acl_top
+     - global route, setup repaired (trial; hold not repaired)
+     - -56.0
+     - -7.9
+     - -35.9
+     - 107
+     - \-
+     - 9,819
