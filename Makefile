@@ -20,7 +20,7 @@ rtl_inputs = $(shell python3 scripts/design_files.py $(1) files) $(wildcard desi
 .PHONY: kit slice-synth slice-floorplan slice-global-place slice-place slice-scan slice-cts slice-global-route slice-route \
 	slice-eco slice-final slice-views slice-abstract \
 	top-synth top-floorplan top-global-place top-place top-scan top-cts top-clock-balance top-global-route top-route top-eco top-hold-eco top-final \
-	ci-flow ci-scan check-selftest pictures picture-slice-final
+	ci-flow ci-scan check-selftest pictures picture-slice-final picture-top-markers
 
 kit:
 	$(STAGE) kit build/logs/kit.log "flow/kit.sh" "$(KIT)" bash flow/kit.sh build/kit
@@ -243,6 +243,15 @@ pictures: slice-place top-place
 	env LEVEL=acl_slice $(OPENROAD) flow/picture.tcl > $(SLICE)/logs/picture.log 2>&1 || { tail -n 20 $(SLICE)/logs/picture.log; exit 1; }
 	env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract $(OPENROAD) flow/picture.tcl > $(TOP)/logs/picture.log 2>&1 || { tail -n 20 $(TOP)/logs/picture.log; exit 1; }
 	ls -l $(SLICE)/reports/place.png $(TOP)/reports/place.png
+
+# The router's markers over the cells' density in the top's north strip, from the global route
+# database and the router's report after iteration N (TOP_MARKER_ITERATION), as left by make top-route
+TOP_MARKER_ITERATION := 5
+picture-top-markers:
+	env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract DATABASE=$(TOP)/5_1_global_route.odb CELLS=$(TOP)/reports/cells.txt \
+		$(OPENROAD) flow/cell_positions.tcl > $(TOP)/logs/cell_positions.log 2>&1 || { tail -n 20 $(TOP)/logs/cell_positions.log; exit 1; }
+	python3 scripts/marker_map.py $(TOP)/reports/route_drc.rpt-$(TOP_MARKER_ITERATION).rpt $(TOP)/reports/cells.txt \
+		100 280 780 390 2 $(TOP)/reports/route_markers.png
 
 picture-slice-final: slice-final
 	env LEVEL=acl_slice STAGE=final $(OPENROAD) flow/picture.tcl > $(SLICE)/logs/picture_final.log 2>&1 \

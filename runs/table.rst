@@ -449,3 +449,23 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - 107
      - \-
      - 9,819
+   * - r16
+     - 3d435dd
+     - acl_top
+     - detailed route, stopped in iteration 6 (stages up to global route from the r15 trial)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 8,572 (router, after iteration 5)
+     - 9,819
+   * - r16
+     - 3d435dd + top target density 0.30
+     - acl_top
+     - detailed placement (trial)
+     - -1,359.2
+     - -4,569.9
+     - \-
+     - \-
+     - \-
+     - 7,882
