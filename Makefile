@@ -140,11 +140,15 @@ top-synth: kit
 # The top is built against the slice's post-tree views up to its detailed route (SLICE_VIEWS), and its
 # ECO stages and sign-off read the routed slice's views. The two abstract LEFs must agree but for
 # the threshold implants' obstructions, which follow the cells below them.
+# TOP_NORTH_BAND (um) keeps the placer's logic out of a band of the north strip above the north
+# row (see flow/floorplan_top.tcl); 0 leaves the strip open.
+TOP_NORTH_BAND := 0
+
 top-floorplan: top-synth slice-abstract
 	$(STAGE) 2_floorplan $(TOP)/logs/2_floorplan.log \
 		"$(PNR_SCRIPTS) flow/floorplan_top.tcl flow/scan_replace.tcl $(KIT) $(SLICE_VIEWS) $(TOP)/1_synth.v" \
 		"$(TOP)/2_floorplan.odb" \
-		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract $(OPENROAD) flow/floorplan_top.tcl
+		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract NORTH_BAND=$(TOP_NORTH_BAND) $(OPENROAD) flow/floorplan_top.tcl
 
 top-global-place: top-floorplan
 	$(STAGE) 3_1_global_place $(TOP)/logs/3_1_global_place.log \

@@ -137,6 +137,25 @@ foreach row [$block getRows] {
   $blockage setSoft
 }
 
+# North band
+# The detailed route of r16 left nearly all its violations in the lowest 35 um of the north strip,
+# where dense crossbar cells lay under the wires that run along the north row to its pins; equally
+# dense cells higher in the strip routed clean. NORTH_BAND (um, 0 for none) gives a band above the
+# north row from which a soft blockage keeps the placer's logic over the slice columns; the fixed
+# registers below then stand above it. A 35 um band placed at -140.3 ps, against -67.1 ps without
+# (r16); it has not been routed.
+set north_band [expr {[info exists ::env(NORTH_BAND)] ? $::env(NORTH_BAND) : 0.0}]
+set band_top [expr {$slice_y_high + [um $north_band]}]
+if {$north_band > 0} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $slice_y_high || [$box yMax] > $band_top || [$box xMax] <= $slice_x_low} continue
+    set blockage [odb::dbBlockage_create $block [expr {max([$box xMin], $slice_x_low)}] [$box yMin] \
+      [$box xMax] [$box yMax]]
+    $blockage setSoft
+  }
+}
+
 # Taps
 # The taps go in ahead of the fixed registers below, which step over them.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 1 -halo_width_y 1
@@ -441,7 +460,13 @@ foreach inst $slices {
       set north $other
     }
   }
-  fill_rows $names [expr {$west + [um 88.0]}] [every_other [rows_above $north [expr {$west + [um 110.0]}] 60]] [um 70.0]
+  set rows {}
+  foreach row [rows_above $north [expr {$west + [um 110.0]}] 250] {
+    if {[[$row getBBox] yMin] >= $band_top} {
+      lappend rows $row
+    }
+  }
+  fill_rows $names [expr {$west + [um 88.0]}] [every_other [lrange $rows 0 59]] [um 70.0]
 }
 
 # South row key and configuration row registers
@@ -450,11 +475,13 @@ foreach inst $slices {
 # along the strip between their four loads, and the gated clock branch that reaches them all came
 # 570 ps after the mean of the tree.
 set south_feeds {}
-foreach repeater [lsort [lmap inst [$block getInsts] {
+# The repeaters go in the order of their names (sorting the database's handles instead gave an
+# order that changed from run to run).
+foreach name [lsort [lmap inst [$block getInsts] {
   if {![string match south_key_repeater_* [$inst getName]]} continue
-  set inst
+  $inst getName
 }]] {
-  lappend south_feeds [[$repeater findITerm A] getNet]
+  lappend south_feeds [[[$block findInst $name] findITerm A] getNet]
 }
 foreach inst $slices {
   if {[slice_index $inst] % 2 == 0} continue

@@ -20,8 +20,8 @@ Detailed route
 --------------
 
 ``make top-route`` (commit 3d435dd, 14 threads, 64 iterations at most) ran beside the trials below
-(4 threads) and was stopped in its seventh iteration, when the session had no time left for the
-stages after it:
+(4 threads) and was stopped in its eighth iteration (iteration 7), when the session had no time left for
+the stages after it:
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +54,14 @@ stages after it:
      - 8,572
      - 35.0
      - \-
+   * - 6
+     - 6,946
+     - 37.0
+     - \-
+
+After iteration 6, 6,564 of the 6,946 markers lie in the north strip, 4,860 and 1,519 of them
+at the two places described below, and 379 in the middle channel. Each iteration removed about
+a fifth of what was left; at that rate the route would need many more hours.
 
 Where the violations are
 ------------------------
@@ -269,6 +277,67 @@ The trial's worst path is that loop: from port 1's input register (``out_data[26
 the head's slice field) through 19 cells to the same register's ``out_data[63]``, arriving at
 2,461.7 ps. Spread at half the density, its nets load the x1 cells with up to 35 fF (69.5 fF on
 a buffer of fanout 36), and the loop costs over a nanosecond. The trial was stopped after its detailed placement and not taken into the flow.
+
+A band above the north row
+--------------------------
+
+A second trial kept the placer's logic out of the lowest 35 um of the north strip over the
+slice columns (soft blockages over those rows, as the floorplan already has over the column
+channels) and stood the south row's crossbar output registers above the band. From the
+floorplan to detailed placement, beside the route (4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (SS, ideal clocks)
+     - Flow
+     - 35 um band (trial)
+   * - global placement
+     - -109.1 ps
+     - -354.1 ps (TNS -18.5 ns)
+   * - detailed placement
+     - -67.1 ps (TNS -3.0 ns)
+     - -140.3 ps (TNS -9.1 ns)
+   * - cells, cell area
+     - 65,756, 7,679 um2
+     - 66,578, 7,854 um2
+
+Cell area over the slice columns, by band of the north strip (the four columns' shares):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band (y in um)
+     - Flow
+     - 35 um band (trial)
+   * - 313.3 to 330
+     - 13, 31, 29, 12%
+     - 1, 1, 1, 1%
+   * - 330 to 348.3
+     - 5, 20, 8, 8%
+     - 0, 0, 0, 0%
+   * - 348.3 to 368
+     - 1, 8, 7, 3%
+     - 13, 39, 40, 11%
+   * - 368 to 390
+     - 1, 10, 6, 6%
+     - 4, 19, 11, 9%
+
+The band empties as meant, and the cells of columns 1 and 2 gather just above it at about 40%.
+The trial's worst path runs from a slice's request ready flag (``slice_req_ready[7]_reg``) to
+port 3's request address register, a path that the band lengthens. The band is not routed;
+whether its upper edge routes clean is open. It is committed as an option of the floorplan
+(``TOP_NORTH_BAND``, in um; 0, the default, leaves the strip as before).
+
+Reproducibility of the top's floorplan
+--------------------------------------
+
+Run again from the same inputs, the top's floorplan did not come out byte-identical: 322 cells
+of the south row's key and configuration registers stood in other places. The script sorted the
+key repeaters by their database handles, whose order changes from run to run. It now sorts them
+by name, and two runs from the same inputs then gave identical databases. The top's stages of
+r15 and r16 came from the handle-sorted script, so a clean build places those registers in
+another order.
 
 What follows
 ------------

@@ -452,12 +452,12 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
    * - r16
      - 3d435dd
      - acl_top
-     - detailed route, stopped in iteration 6 (stages up to global route from the r15 trial)
+     - detailed route, stopped in iteration 7 (stages up to global route from the r15 trial)
      - \-
      - \-
      - \-
      - \-
-     - 8,572 (router, after iteration 5)
+     - 6,946 (router, after iteration 6)
      - 9,819
    * - r16
      - 3d435dd + top target density 0.30
@@ -469,3 +469,13 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - \-
      - \-
      - 7,882
+   * - r16
+     - 3d435dd + 35 um north band
+     - acl_top
+     - detailed placement (trial)
+     - -140.3
+     - -9.1
+     - \-
+     - \-
+     - \-
+     - 7,854
