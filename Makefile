@@ -141,8 +141,9 @@ top-synth: kit
 # ECO stages and sign-off read the routed slice's views. The two abstract LEFs must agree but for
 # the threshold implants' obstructions, which follow the cells below them.
 # TOP_NORTH_BAND (um) keeps the placer's logic out of a band of the north strip above the north
-# row (see flow/floorplan_top.tcl); 0 leaves the strip open.
-TOP_NORTH_BAND := 0
+# row (see flow/floorplan_top.tcl); 0 leaves the strip open. With 35 um the global route had no
+# overflow and -20.4 ps after repair, against 107 and -56.0 ps with the strip open (runs/r17).
+TOP_NORTH_BAND := 35
 
 top-floorplan: top-synth slice-abstract
 	$(STAGE) 2_floorplan $(TOP)/logs/2_floorplan.log \

@@ -925,6 +925,11 @@ middle channel, which carries the south row's result and credit wires, meets the
 strip. At 740 x 370 um (54.5 um) the global route passed with little overflow, but the
 detailed router could not fit the strip's wires beside the crossbar's cell pins, and 89%
 of its violations after two iterations lay in the north strip on M2 to M4.
+At 780 x 390 um the detailed router's violations gathered where the crossbar's cells
+were packed in the strip's lowest 35 um, through which the wires to and from the
+north row's pins run. That band is therefore kept free of logic by soft blockages over
+the slice columns, and the south row's crossbar output registers stand above it; the
+global route then had no overflow.
 
 The north strip holds the port registers, request arbiters and crossbar beside the
 fabric ports, which take 1,248 pins on the north edge. Column p holds slices 2p

@@ -479,3 +479,23 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - \-
      - \-
      - 7,854
+   * - r17
+     - 58d8efd + TOP_NORTH_BAND=35
+     - acl_top
+     - detailed placement
+     - -165.2
+     - -10.0
+     - \-
+     - \-
+     - \-
+     - 7,850
+   * - r17
+     - 58d8efd + TOP_NORTH_BAND=35
+     - acl_top
+     - global route, setup repaired (hold not repaired)
+     - -20.4
+     - -0.02
+     - -199.7
+     - 0
+     - \-
+     - 11,028
