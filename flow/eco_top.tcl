@@ -40,12 +40,25 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_timing -setup -sequence vt_swap -setup_margin 10
+# The swap move still gave 49 cells another size on the routed top (r18), and a wider cell on the routed
+# database overlaps its neighbours. Only a change to the same cell in the other flavour is kept;
+# every other change is undone here before the reports.
+proc vt_twins {a b} {
+  expr {[regsub {_SL$} $a _L] eq [regsub {_SL$} $b _L]}
+}
 set swaps {}
+set undone 0
 set cell_count 0
 set slvt_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getName] ne [dict get $masters [$inst getName]]} {
+  set before [dict get $masters [$inst getName]]
+  if {[$master getName] ne $before && ![vt_twins [$master getName] $before]} {
+    $inst swapMaster [[ord::get_db] findMaster $before]
+    incr undone
+    set master [$inst getMaster]
+  }
+  if {[$master getName] ne $before} {
     lappend swaps [list [$inst getName] [$master getName]]
   }
   if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
@@ -58,8 +71,8 @@ foreach inst [$block getInsts] {
 # Reports
 report_stage_summary $out/reports/eco_summary.txt
 set handle [open $out/reports/eco_summary.txt a]
-puts $handle [format "SLVT cells %d of %d (%.2f%%), %d swapped here" $slvt_count $cell_count \
-  [expr {100.0 * $slvt_count / $cell_count}] [llength $swaps]]
+puts $handle [format "SLVT cells %d of %d (%.2f%%), %d swapped here, %d other changes undone" $slvt_count \
+  $cell_count [expr {100.0 * $slvt_count / $cell_count}] [llength $swaps] $undone]
 close $handle
 report_timing_summary $out/reports/eco_timing.txt
 

@@ -114,12 +114,17 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
+# The repair itself takes the wires off the nets that it edits (480 nets on the routed top, r18), so
+# most of them have none left here.
 set rewired 0
+set unwired 0
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr rewired
+  } else {
+    incr unwired
   }
 }
 set added [dict create]
@@ -129,7 +134,7 @@ foreach inst [$block getInsts] {
   }
 }
 set new_cells [tcl::mathop::+ 0 {*}[dict values $added]]
-puts "hold ECO: $new_cells cells added ($added), [llength $moved] moved, $rewired nets to route again"
+puts "hold ECO: $new_cells cells added ($added), [llength $moved] moved, [dict size $touched] nets to route again ($rewired wires removed here, $unwired without wires already)"
 
 # Global route of the nets without wires, filler cells, then the detailed route
 # The setup ECO's SLVT cells need fillers of their own implant beside them.
@@ -214,7 +219,7 @@ while {$antenna_nets && !$violations && $round < 3} {
 # extraction gives the figures, and only the cell counts of this report stand.
 report_stage_summary $out/reports/hold_eco_summary.txt
 set handle [open $out/reports/hold_eco_summary.txt a]
-puts $handle "$new_cells cells added, [llength $moved] moved, $rewired nets routed again"
+puts $handle "$new_cells cells added, [llength $moved] moved, [dict size $touched] nets routed again ($rewired wires removed here)"
 puts $handle "router violations left $violations, antenna check $antenna_nets after $round repair rounds"
 close $handle
 
