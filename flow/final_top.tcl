@@ -15,6 +15,24 @@ source flow/summary.tcl
 
 global_connect
 check_placement -verbose
+
+# Net names
+# Synthesis joined the tied-low outputs on one net, named after the first of them (scan_out[32]);
+# the scan stitch then moved that port to its chain, and the net kept the name. Written so, the
+# netlist read apb_prdata[31:16] as copies of scan_out[32] (r18). A net that bears the name of a
+# port it does not connect is renamed.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net eq "NULL" || [$bterm getNet] eq $net} continue
+  set name "[string map {\[ _ \] {}} [$bterm getName]]_moved"
+  while {[$block findNet $name] ne "NULL"} {
+    append name _
+  }
+  puts "final: net [$net getName] renamed $name, since port [$bterm getName] is not on it"
+  $net rename $name
+}
+
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog $out/6_final.v

@@ -52,3 +52,20 @@ counted 67,476 nets with wires before the repair and 66,996 after it: the repair
 the wires off the nets that it edits, and the script found none left to remove. The 922 nets
 whose pins changed or which were created had no wires and were routed again from new guides. The
 message now counts them.
+
+The hold ECO's route (one iteration, 11 threads) left 33,513 violations by the router's log
+(28,220 marker entries in its report) and found no antenna violation; as a capped route holds
+violations, no diode was placed. The stage took 4,413 s. Its own report (setup +13.0 ps) lacks
+the parasitics of the nets that it routed again and does not count.
+
+Final stage and GDS
+-------------------
+
+Extracted after the hold ECO (``6_final``, 454 s): setup -142.0 ps at SS (TNS -16.5 ns), +59.7 ps
+at FF; hold +1.3 ps (SS) and -5.0 ps (FF) with ``scan_en`` free; 84,020 cells (taps included),
+9,853 um2. The worst path runs from the key input port ``key_data[7]`` through the key's
+repeaters to ``slice_key_data[135]_reg``, whose last net carries 60.9 fF at a slew of 489 ps.
+The setup ECO's session had read -67.2 ps after its swaps, while a fresh session on its database
+and SPEF (the hold ECO's first report) read -142.1 ps; the cause of that gap was not found, and
+the setup ECO's own figure is not used. The GDS, with the slice's layout merged in, took 41 s
+(227 MB).
