@@ -69,3 +69,89 @@ The setup ECO's session had read -67.2 ps after its swaps, while a fresh session
 and SPEF (the hold ECO's first report) read -142.1 ps; the cause of that gap was not found, and
 the setup ECO's own figure is not used. The GDS, with the slice's layout merged in, took 41 s
 (227 MB).
+
+The top's first whole sign-off run
+----------------------------------
+
+``signoff run -j 8 signoff/acl_top.toml`` (version 1.6d) on this layout, from the checkout of
+commit 58d8efd with the configuration of commit e6e0182 (patience 4), with the slice's own
+passing run beside it. It ran from a folder outside the project's usual place, so ``lock`` had
+nothing to compare (N/A there; ``make test`` compares it). Results as printed, in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - What failed, and why
+   * - size, design, bench, coverage, mutants
+     - PASS
+     - mutants passed 2 of 2 in this run, at 8 jobs
+   * - structure
+     - FAIL
+     - ``apb_paddr[1:0]`` unread, which the interface specification asks for (listed under
+       ``[[allow]]`` since); ``apb_prdata[16]`` with drivers that can fight: see below
+   * - crossings
+     - FAIL
+     - functional mode: 113 crossings between ``clk`` and ``pclk`` with no entry (entries by
+       scheme written since; one of the drafts, ``slice_key_data[117]_reg`` to ``apb_prdata``,
+       came from the netlist fault below)
+   * - equiv, rtl
+     - OPEN, FAIL
+     - 16 of 242 outputs differ from the synthesized netlist and the RTL:
+       ``apb_prdata[31:16]``; the RTL check also left 6 of 9,107 registers undecided
+       (``u_config.dropped_count``, ``u_config.fault_count``)
+   * - placement, grid, gatesim, power, parasitics, corners
+     - FAIL
+     - only because a pending row stood where nothing failed; those rows are removed
+   * - macros
+     - OPEN
+     - the slice's LEF in the configuration (the routed slice's views) differs from the one the
+       top was laid out with (the post-tree abstract) in the threshold implants' obstructions
+   * - electrical
+     - OPEN
+     - slew: 1,719 pins over 320 ps at SS, worst 535.3 ps at
+       ``u_config.gen_bus_row[0].bus[15]_reg/D`` (571 at TT, 452 at FF), on the configuration
+       bus rows
+   * - slack
+     - OPEN
+     - setup -102.6 ps at SS (267 of 22,315 endpoints, -5.6 ns in all), ``key_data[7]`` to
+       ``slice_key_data[135]_reg``; hold -28.2 ps at SS, -26.0 ps at TT and -28.6 ps at FF (33,
+       81 and 531 endpoints), all from the fabric's response inputs into port 0's input
+       register
+   * - lvs
+     - OPEN
+     - 1,032 shorts, the capped route's (the kit has no LVS deck: metal and vias traced to the
+       cells' pins)
+
+The netlist fault: synthesis joined the top's tied-low outputs (``apb_prdata[31:16]``, which
+the RTL holds at zero, and the RTL's ``scan_out[35:32]``) on one net named after
+``scan_out[32]``. The scan stitch moved that port onto its chain's end and the net kept the
+name, so the written netlist read ``apb_prdata[31:16]`` as copies of ``scan_out[32]``. The
+layout is right (a tie cell drives those pins); the Verilog is not. The final stage now renames
+a net that bears the name of a port it does not connect; on this run's database that renamed
+the one net, and the netlist then drives ``apb_prdata[31:16]`` from the tie cell's net. The fixed stage has not been
+run through sign-off.
+   * - ir
+     - OPEN
+     - static drop 3.72% on VDD (26 mV, in slice 4) and 6.18% on VSS (43.3 mV, in slice 5),
+       against 2%, fed at the 285 bump points of each net
+
+The remaining checks (drc, routing, clocks and the checks after them) had not printed when this
+record was written; see below.
+
+Own checks on this layout
+-------------------------
+
+- Scan shift (``scripts/own/scan_shift.sh acl_top`` on ``6_final.v`` and the slice's netlist,
+  23 min 28 s): PASS, 36 chains of 73 to 3,000 flops, every one of the 47,273 scan flops on a
+  chain. The same check on a netlist written from r16's global route database had passed before
+  (25 min).
+- Flat timing (``flow/flat_timing.tcl``, one mode and corner a session, both netlists with the
+  slice's SPEF on each copy): functional SS setup -148.5 ps (TNS -7.2 ns) and hold -49.7 ps;
+  functional FF setup +103.6 ps and hold -45.8 ps (TNS -17.9 ns); shift SS hold -35.7 ps, shift
+  FF hold -33.8 ps. No loaded net lacks parasitics, and in the functional mode none of the 36
+  setup paths from the scan inputs is live. Hold flat is 15 to 20 ps worse than sign-off's
+  block-level figure (17 to 22 ps), which reads the slice through its views.
+- ``make own-physical`` was queued behind the flat timing and stopped with it, to give the sign-off run memory; it has not
+  been run on this layout.

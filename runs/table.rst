@@ -499,3 +499,14 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - 0
      - \-
      - 11,028
+   * - r18
+     - 58d8efd (stages of r16)
+     - acl_top
+     - detailed route capped at two iterations, setup and hold ECOs, final, GDS, sign-off
+       (configuration of e6e0182)
+     - -102.6
+     - -5.6
+     - -28.6
+     - \-
+     - 33,513 (router, after the hold ECO's route); 1,032 shorts at sign-off
+     - 9,853
