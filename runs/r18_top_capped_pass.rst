@@ -153,5 +153,6 @@ Own checks on this layout
   FF hold -33.8 ps. No loaded net lacks parasitics, and in the functional mode none of the 36
   setup paths from the scan inputs is live. Hold flat is 15 to 20 ps worse than sign-off's
   block-level figure (17 to 22 ps), which reads the slice through its views.
-- ``make own-physical`` was queued behind the flat timing and stopped with it, to give the sign-off run memory; it has not
-  been run on this layout.
+- ``make own-physical`` (run after the flat timing): PASS at both levels. Top: SLVT 2.8% (1,839
+  of 66,819 cells), no ``fakeram_256x128``, die 780 x 390 um (2:1), 7 channels, widest 12.00 um.
+  Slice: as in r15.
