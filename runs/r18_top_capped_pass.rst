@@ -137,8 +137,19 @@ run through sign-off.
      - static drop 3.72% on VDD (26 mV, in slice 4) and 6.18% on VSS (43.3 mV, in slice 5),
        against 2%, fed at the 285 bump points of each net
 
-The remaining checks (drc, routing, clocks and the checks after them) had not printed when this
-record was written; see below.
+   * - clocks
+     - OPEN
+     - port register skew 87.4 ps at SS against 50 ps (196 of 2,965 over), 68.7 and 57.9 ps at TT
+       and FF; clock slew 163.4 ps at TT at 37 pins
+   * - constrained
+     - FAIL
+     - no bound on the clk to pclk paths into the scan input of ``apb_write_data[17]_reg``
+   * - exceptions, sdc
+     - PASS
+     -
+
+drc and routing were still running after 80 minutes (the deck on the 227 MB GDS) when the
+session ended, so the run has no verdict; the checks after them had not printed.
 
 Own checks on this layout
 -------------------------
