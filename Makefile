@@ -217,8 +217,13 @@ top-hold-eco: top-eco
 top-final: top-hold-eco
 	$(STAGE) 6_final $(TOP)/logs/6_final.log \
 		"$(PNR_SCRIPTS) flow/final_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(ROUTED_SLICE_VIEWS) $(TOP)/5_3_hold_eco.odb" \
-		"$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef" \
+		"$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef" \
 		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/views $(OPENROAD) flow/final_top.tcl
+	bash scripts/same_abstract.sh $(SLICE)/abstract/acl_slice.lef $(SLICE)/views/acl_slice.lef
+	$(STAGE) 6_assemble $(TOP)/logs/6_assemble.log \
+		"$(PNR_SCRIPTS) flow/assemble_top.tcl $(KIT) $(SLICE)/views/acl_slice.lef $(TOP)/6_final.def" \
+		"$(TOP)/6_final.odb" \
+		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/views $(OPENROAD) flow/assemble_top.tcl
 	$(STAGE) 6_gds $(TOP)/logs/6_gds.log \
 		"flow/gds_top.sh $(KIT) $(TOP)/6_final.def $(SLICE)/views/acl_slice.lef $(SLICE)/6_final.gds" "$(TOP)/6_final.gds" \
 		bash flow/gds_top.sh

@@ -80,10 +80,24 @@ set_input_delay {*}$apb -max 4000 [get_ports presetn]
 set_input_delay {*}$apb -min 0 [get_ports presetn]
 
 # Test
-set_input_delay {*}$core -max 400 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$core -max 400 [get_ports scan_out[*]]
-set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+# Chains 0 to 34 shift on clk. Chain 35 holds the APB clock's registers and shifts on pclk, so its
+# scan_in and scan_out count from pclk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 400 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 400 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 400 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$apb -max 4000 [get_ports {scan_in[35]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$apb -max 4000 [get_ports {scan_out[35]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[35]}]
 
 # Scan inputs in functional mode
 # With scan_en held at 0 no scan flop takes its SI input, so no register captures a scan input in

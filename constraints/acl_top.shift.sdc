@@ -43,14 +43,21 @@ set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
 # Every port, 40% of the shift period of its clock
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] presetn}]
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] presetn scan_in[35]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[35]}]
 set_input_delay {*}$apb -max 4000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
-set core_inputs [get_ports {key_valid key_data[*] result_ready nf*_req_ready nf*_rsp_valid nf*_rsp_data[*] nf*_rsp_id[*] nf*_rsp_last nf*_rsp_error rst_n scan_en test_mode scan_in[*]}]
-set core_outputs [get_ports {key_ready result_valid result_hit result_rule[*] result_action[*] result_error result_tag[*] nf*_req_valid nf*_req_addr[*] nf*_req_id[*] nf*_rsp_ready scan_out[*]}]
+# Chains 0 to 34 shift on clk; chain 35 holds the APB clock's registers and shifts on pclk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_inputs [get_ports [concat {key_valid key_data[*] result_ready nf*_req_ready nf*_rsp_valid nf*_rsp_data[*] nf*_rsp_id[*] nf*_rsp_last nf*_rsp_error rst_n scan_en test_mode} $core_scan_in]]
+set core_outputs [get_ports [concat {key_ready result_valid result_hit result_rule[*] result_action[*] result_error result_tag[*] nf*_req_valid nf*_req_addr[*] nf*_req_id[*] nf*_rsp_ready} $core_scan_out]]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs

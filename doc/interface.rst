@@ -507,6 +507,9 @@ Register map
        of that set in every slice, action 32w + j in bits 8j+7:8j.
 
 All other offsets (0x01C, 0x048 to 0x07C, 0x0C8 and above) are unmapped.
+Bits that a register does not define read 0. No readable field is wider than 16 bits
+(DROPPED, FABRIC_ERRORS and PORT_MAP are the widest), so ``apb_prdata[31:16]`` is
+always 0.
 
 STATUS is served on ``pclk`` from synchronized copies, so its bits follow the core
 by a few ``pclk`` cycles, and it can be read during a core reset. A key is in the

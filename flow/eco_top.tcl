@@ -10,10 +10,7 @@ foreach corner $corner_names {
   }
 }
 read_db $out/5_route.odb
-read_constraints
 routing_layers
-source flow/scan_timing.tcl
-source flow/summary.tcl
 set_dont_use $dont_use_cells
 
 # Global route
@@ -30,6 +27,12 @@ write_spef $out/objects/5_route.spef
 foreach corner $corner_names {
   read_spef -corner $corner $out/objects/5_route.spef
 }
+# The SDC's port budgets count from the register nearest the mean clock arrival, which it picks when
+# it is read; read before the parasitics, it picked another register than sign-off does, and the
+# input budgets moved by 40 ps (r18). So the constraints come after the extracted parasitics.
+read_constraints
+source flow/scan_timing.tcl
+source flow/summary.tcl
 report_stage_summary $out/reports/eco_before.txt
 
 # Swaps

@@ -1,4 +1,4 @@
-# Final database, DEF and netlist of the top, then extracted parasitics and the final timing
+# Final DEF and netlist of the top, then extracted parasitics and the final timing
 source flow/common.tcl
 set ::clock_tree_built 1
 read_libs
@@ -8,10 +8,7 @@ foreach corner $corner_names {
   }
 }
 read_db $out/5_3_hold_eco.odb
-read_constraints
 routing_layers
-source flow/scan_timing.tcl
-source flow/summary.tcl
 
 global_connect
 check_placement -verbose
@@ -33,7 +30,8 @@ foreach bterm [$block getBTerms] {
   $net rename $name
 }
 
-write_db $out/6_final.odb
+# The DEF and the netlist are the stage's layout; flow/assemble_top.tcl reads the DEF back against the
+# routed slice's LEF into the final database.
 write_def $out/6_final.def
 write_verilog $out/6_final.v
 
@@ -46,6 +44,10 @@ write_spef $out/6_final.spef
 foreach corner $corner_names {
   read_spef -corner $corner $out/6_final.spef
 }
+# Constraints after the parasitics (setup ECO stage)
+read_constraints
+source flow/scan_timing.tcl
+source flow/summary.tcl
 
 # Reports
 report_stage_summary $out/reports/final_summary.txt

@@ -15,10 +15,7 @@ foreach corner $corner_names {
   }
 }
 read_db $out/5_2_eco.odb
-read_constraints
 routing_layers
-source flow/scan_timing.tcl
-source flow/summary.tcl
 set_dont_use $dont_use_cells
 source flow/route_setup_top.tcl
 
@@ -34,6 +31,11 @@ route_top $out/reports/congestion_hold_eco_before.rpt
 foreach corner $corner_names {
   read_spef -corner $corner $out/objects/5_route.spef
 }
+# Constraints after the parasitics, so that the port budgets count from the register that sign-off
+# takes as the mean clock arrival (setup ECO stage)
+read_constraints
+source flow/scan_timing.tcl
+source flow/summary.tcl
 report_stage_summary $out/reports/hold_eco_before.txt
 
 # Cells and nets before the repair
