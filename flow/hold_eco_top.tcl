@@ -1,5 +1,6 @@
-# Hold ECO on the routed top: delay buffers on the hold misses, read on the extracted parasitics of
-# the routed wires, then an incremental global and detailed route of the nets that changed
+# Hold ECO on the routed top: buffers on the slew and capacitance misses and delay buffers on the hold
+# misses, read on the extracted parasitics of the routed wires, then an incremental global and
+# detailed route of the nets that changed
 # The global route stage leaves hold unrepaired (each buffer there reran the global router over the
 # die). Here the routed wires' parasitics come from the setup ECO's extraction, written in that
 # stage, since extraction in this session would drop the router's patches from the database that
@@ -74,6 +75,12 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
+# Slew and capacitance on the routed parasitics first. The global route's estimates had left 1,753
+# pins over the 320 ps slew limit on the routed top (r18), behind long nets of the response
+# crossbar and the configuration bus rows; a trial on r18's setup ECO database buffered 799 nets
+# (416 buffers, 126 cells resized) and took the setup slack from -101.0 to -93.7 ps. The new nets
+# are routed below with the hold buffers' ones.
+repair_design
 repair_timing -hold -hold_margin $hold_margin -verbose
 set statuses [dict create]
 foreach inst [$block getInsts] {
