@@ -159,9 +159,9 @@ top-global-place: top-floorplan
 
 top-place: top-global-place
 	$(STAGE) 3_place $(TOP)/logs/3_place.log \
-		"$(PNR_SCRIPTS) flow/detail_place.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/3_1_global_place.odb" \
+		"$(PNR_SCRIPTS) flow/detail_place.tcl flow/detail_place_top.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/3_1_global_place.odb" \
 		"$(TOP)/3_place.odb" \
-		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract $(OPENROAD) flow/detail_place.tcl
+		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract $(OPENROAD) flow/detail_place_top.tcl
 
 top-scan: top-place
 	$(STAGE) 3_scan $(TOP)/logs/3_scan.log \
