@@ -1014,11 +1014,15 @@ shared as 1.0% inside a slice and 2.0% in the top (7 mV and 14 mV at 0.7 V). The
 top's share is the larger one because its grid carries the current of all eight
 slices from the bumps. The top is fed from the chip's bump array, taken as a 40 um
 pitch with VDD and VSS alternating, at each bump's footprint on M9. Over 780 x 390 um
-that is 19 x 10 bumps, half of them VDD. The list of bump points in the top's sign-off
+that is 20 x 10 bumps, half of them VDD. The list of bump points in the top's sign-off
 configuration is generated from the floorplan script's die size and M9 straps. The M7 straps have a pitch of one
 sixteenth of the column pitch (10.63 um), with a strap pair down the middle of each
 channel, so that the straps fall at the same place over every slice and land on its
-M6 straps.
+M6 straps. M8 and M9 carry only the supply, so their straps are 1.5 um wide and 1.0 um
+apart (the deck's spacing for wide metal), a VDD and VSS pair every 5 um, which divides
+the bump pitch. Most of the top's drop is the current spreading out from the bumps on
+these two layers: with 1.6 um straps every 20 um the drop was 3.72% (VDD) and 6.18%
+(VSS), and with the dense straps laid again on the same layout it was 1.49% and 1.81%.
 
 Every SRAM counts 5 mW on top of its Liberty power, so the 72 macros alone draw
 360 mW, 45 mW per slice. Spread over 20,000 um2 that is a high power density, and IR

@@ -586,8 +586,13 @@ set m7_pitch [expr {([lindex $channel_centers end] - [lindex $channel_centers 0]
 set m7_pitch [expr {round($m7_pitch * 1000.0) / 1000.0}]
 set m7_offset [expr {fmod([lindex $channel_centers 0] - 0.672 - $margin, $m7_pitch)}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 20.0 -offset 5.0
+# M8 and M9 carry nothing but the supply, so their straps are as wide and as close as the deck's
+# wide-metal spacing lets them be at a pair pitch that divides the 40 um bump pitch: 1.5 um straps
+# 1.0 um apart, a pair every 5 um. With 1.6 um straps every 20 um the drop was 3.72% on VDD and 6.18%
+# on VSS (r18), nearly all of it spreading out from the bumps on these two layers; this grid, laid
+# again on r18's layout, gave 1.49% and 1.81% against the 2% limit.
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 1.25
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 1.25
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
