@@ -125,11 +125,21 @@ estimate_parasitics -global_routing
 set means [route_group_means]
 set target [tcl::mathfunc::max {*}[dict values $means]]
 
+# Each register's clock arrival, tap and leaf net, measured before any edit below
+set registers [dict create]
+foreach pin [top_clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  dict set registers [[$iterm getInst] getName] [list [get_property $pin arrival_max_rise] \
+    [clock_tap_of $iterm] [[$iterm getNet] getName]]
+}
+
 set padded 0
+set group_stages [dict create]
 dict for {name mean} $means {
   set stages [expr {int(round(($target - $mean) / $route_stage_delay))}]
   puts [format "clock group %s: %.1f ps, %d stages" $name $mean $stages]
   if {$stages <= 0} continue
+  dict set group_stages $name $stages
   set inst [$block findInst $name]
   if {[[$inst getMaster] getName] eq "acl_slice"} {
     route_delay_stages [$inst findITerm clk] $stages
@@ -138,6 +148,134 @@ dict for {name mean} $means {
   }
   incr padded
 }
+
+# Port registers
+# Sign-off holds the registers on port paths within 5% of the period (50 ps) of the mean clock
+# arrival, at every corner. With the groups level, r18's routed top still had 163 of port 0's
+# response input registers 50 to 60 ps late at the slow corner and a configuration register 87 ps
+# early: the tree stage lines the leaves up on its estimates, at the 95th percentile. So each leaf
+# net that clocks port registers is placed again against the mean of all the top's registers, with
+# the group stages above counted in: an early leaf gets stages ahead of its driver, and a late one
+# loses delay stages ahead of its driver, as far as the tree stage put any there.
+set port_window 25.0
+# Names as the database holds them, as in the register list above
+proc port_registers {} {
+  set untimed {clk pclk scan_en test_mode rst_n presetn}
+  set found [dict create]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $untimed || [string match scan_in* $name]} continue
+    foreach cell [get_fanout -from $port -endpoints_only -only_cells -flat] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst ne "NULL"} {
+        dict set found [$inst getName] 1
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    if {[string match scan_out* [get_full_name $port]]} continue
+    foreach cell [get_fanin -to $port -startpoints_only -only_cells -flat] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst ne "NULL"} {
+        dict set found [$inst getName] 1
+      }
+    }
+  }
+  return $found
+}
+# The delay stages directly ahead of a clock input, nearest first: each feeds only the next
+proc stages_ahead {iterm} {
+  set chain {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} break
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clock*stage_* [$driver getName]]} break
+    lappend chain $driver
+    set iterm [$driver findITerm A]
+  }
+  return $chain
+}
+proc remove_stage {stage} {
+  set input_net [[$stage findITerm A] getNet]
+  set output_net [[$stage findITerm Y] getNet]
+  set loads [lmap iterm [$output_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  foreach iterm [$stage getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      $iterm disconnect
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $output_net
+}
+set port_set [port_registers]
+set predicted [dict create]
+dict for {name entry} $registers {
+  lassign $entry arrival tap leaf
+  set stages [expr {[dict exists $group_stages $tap] ? [dict get $group_stages $tap] : 0}]
+  dict set predicted $name [expr {$arrival + $stages * $route_stage_delay}]
+}
+set all_mean [expr {[tcl::mathop::+ {*}[dict values $predicted]] / [dict size $predicted]}]
+set leaves [dict create]
+dict for {name entry} $registers {
+  if {[dict exists $port_set $name]} {
+    dict lappend leaves [lindex $entry 2] [dict get $predicted $name]
+  }
+}
+set leaves_early 0
+set leaves_late 0
+set stages_added 0
+set stages_removed 0
+dict for {leaf values} $leaves {
+  set net [$block findNet $leaf]
+  set driver ""
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {![dict exists $registers [[$iterm getInst] getName]]} {
+      set registers_only 0
+    }
+  }
+  if {$driver eq "" || !$registers_only} continue
+  set cell [[$driver getMaster] getName]
+  if {[string match ICG* $cell]} {
+    set input [$driver findITerm CLK]
+  } elseif {[string match BUF* $cell]} {
+    set input [$driver findITerm A]
+  } else {
+    continue
+  }
+  set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $all_mean}]
+  if {$offset < -$port_window} {
+    set stages [expr {int(round(-$offset / $route_stage_delay))}]
+    route_delay_stages $input $stages
+    incr leaves_early
+    incr stages_added $stages
+    puts [format "port leaf %s: %+.1f ps from the mean, %d stages added" $leaf $offset $stages]
+  } elseif {$offset > $port_window} {
+    set chain [stages_ahead $input]
+    set stages [expr {min(int(round($offset / $route_stage_delay)), [llength $chain])}]
+    foreach stage [lrange $chain 0 [expr {$stages - 1}]] {
+      remove_stage $stage
+    }
+    incr leaves_late
+    incr stages_removed $stages
+    puts [format "port leaf %s: %+.1f ps from the mean, %d of %d stages removed" $leaf $offset $stages [llength $chain]]
+  }
+}
+puts [format "port registers %d; mean %.1f ps; %d early leaves (%d stages added), %d late leaves (%d stages removed)" \
+  [dict size $port_set] $all_mean $leaves_early $stages_added $leaves_late $stages_removed]
+
 detailed_placement
 check_placement -verbose
 set handle [open $out/reports/clock_route_balance.txt w]
@@ -145,6 +283,8 @@ dict for {name mean} $means {
   puts $handle [format "%s: %.1f ps" $name $mean]
 }
 puts $handle [format "target %.1f ps, %d groups padded with %d BUFx12 stages" $target $padded $route_stage_count]
+puts $handle [format "port registers: mean %.1f ps, %d early leaves given %d stages, %d late leaves relieved of %d stages" \
+  $all_mean $leaves_early $stages_added $leaves_late $stages_removed]
 close $handle
 
 global_connect
