@@ -1,10 +1,10 @@
-# Global placement of the top, timing and routability driven, with a site of padding on each side
-# of every cell
+# Global placement of the top, timing driven, with a site of padding on each side of every cell
 # At the shared settings (timing driven only, target density 60%) the placer packed the port
 # logic of each column into the north strip at up to 89% of a 10 um bin (r17's band layout; the
 # strip as a whole holds 24%), and the detailed route of that layout left 93,522 violations after
 # its first iteration, against 69,740 on r16's open strip. The padding keeps room for the pins and
-# their access, and the routability mode spreads the cells where its congestion estimate overflows.
+# their access. The placer's routability mode, tried with it on the band layout, inflated the cells
+# by 57% and diverged (GPL-0305) short of the 2% overflow that the strips need (r19).
 source flow/common.tcl
 set padding $::env(CELL_PADDING)
 load_checkpoint 2_floorplan.odb
@@ -14,7 +14,7 @@ set_dont_use $dont_use_cells
 remove_buffers
 buffer_ports
 
-global_placement -timing_driven -routability_driven -density $place_density \
+global_placement -timing_driven -density $place_density \
   -overflow [dict get $place_overflow $level] -pad_left $padding -pad_right $padding
 estimate_parasitics -placement
 report_timing_summary $out/reports/global_place_timing.txt
