@@ -151,7 +151,9 @@ top-floorplan: top-synth slice-abstract
 		"$(TOP)/2_floorplan.odb" \
 		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract NORTH_BAND=$(TOP_NORTH_BAND) $(OPENROAD) flow/floorplan_top.tcl
 
-# TOP_CELL_PADDING (sites) is kept free on each side of every top cell in global and detailed placement.
+# TOP_CELL_PADDING (sites) is kept free on each side of every top cell in global placement. The
+# legalizer keeps none: with it, the floorplan's fixed registers beside the taps failed its padding
+# check (DPL-0011, 337 cells, r19).
 TOP_CELL_PADDING := 1
 
 top-global-place: top-floorplan
@@ -164,7 +166,7 @@ top-place: top-global-place
 	$(STAGE) 3_place $(TOP)/logs/3_place.log \
 		"$(PNR_SCRIPTS) flow/detail_place.tcl flow/detail_place_top.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/3_1_global_place.odb" \
 		"$(TOP)/3_place.odb" \
-		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract CELL_PADDING=$(TOP_CELL_PADDING) $(OPENROAD) flow/detail_place_top.tcl
+		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract $(OPENROAD) flow/detail_place_top.tcl
 
 top-scan: top-place
 	$(STAGE) 3_scan $(TOP)/logs/3_scan.log \

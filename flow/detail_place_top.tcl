@@ -5,8 +5,6 @@
 # sized up, 80 pin swaps, 3 clones). The worst paths then run from a slice's request ready register
 # through its port's arbiter into the port's request address register, the same-cycle path that
 # keeps the response-to-request latency at 5 cycles (specification, pipeline and latency).
-# The global placement's padding holds for the legalizer too (CELL_PADDING sites on each side).
-set_placement_padding -global -left $::env(CELL_PADDING) -right $::env(CELL_PADDING)
 source flow/detail_place.tcl
 file rename -force $out/reports/place_timing.txt $out/reports/place_before_repair_timing.txt
 # The repair stopped with EST-0104 unless the estimates were made again here.

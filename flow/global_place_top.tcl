@@ -1,4 +1,5 @@
 # Global placement of the top, timing driven, with a site of padding on each side of every cell
+# (CELL_PADDING); the legalizer then packs the cells only where the padded places overlap
 # At the shared settings (timing driven only, target density 60%) the placer packed the port
 # logic of each column into the north strip at up to 89% of a 10 um bin (r17's band layout; the
 # strip as a whole holds 24%), and the detailed route of that layout left 93,522 violations after
