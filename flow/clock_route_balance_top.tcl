@@ -231,10 +231,40 @@ dict for {name entry} $registers {
     dict lappend leaves [lindex $entry 2] [dict get $predicted $name]
   }
 }
+# The nearest clock input at or above a leaf's driver that has delay stages directly ahead of it,
+# up through buffers and clock gates but not into the taps, whose stages the group balance set
+proc stage_anchor {iterm} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    if {[llength [stages_ahead $iterm]]} {
+      return $iterm
+    }
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || [string match clock_tap_* [$driver getName]]} {
+      return ""
+    }
+    set cell [[$driver getMaster] getName]
+    if {[string match ICG* $cell]} {
+      set iterm [$driver findITerm CLK]
+    } elseif {[string match BUF* $cell]} {
+      set iterm [$driver findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
 set leaves_early 0
 set leaves_late 0
 set stages_added 0
 set stages_removed 0
+# Late leaves, by the input whose stages would move them: {anchor {leaf offset ...}}
+set anchors [dict create]
+set anchor_iterms [dict create]
 dict for {leaf values} $leaves {
   set net [$block findNet $leaf]
   set driver ""
@@ -262,16 +292,29 @@ dict for {leaf values} $leaves {
     incr leaves_early
     incr stages_added $stages
     puts [format "port leaf %s: %+.1f ps from the mean, %d stages added" $leaf $offset $stages]
-  } elseif {$offset > $port_window} {
-    set chain [stages_ahead $input]
-    set stages [expr {min(int(round($offset / $route_stage_delay)), [llength $chain])}]
-    foreach stage [lrange $chain 0 [expr {$stages - 1}]] {
-      remove_stage $stage
-    }
-    incr leaves_late
-    incr stages_removed $stages
-    puts [format "port leaf %s: %+.1f ps from the mean, %d of %d stages removed" $leaf $offset $stages [llength $chain]]
+    continue
   }
+  set anchor [stage_anchor $input]
+  if {$anchor eq ""} continue
+  set key "[[$anchor getInst] getName]/[[$anchor getMTerm] getName]"
+  dict set anchor_iterms $key $anchor
+  dict lappend anchors $key $leaf $offset
+}
+# Stages come off an anchor only when every port leaf below it is late, and only as many as its
+# least late leaf allows, so that no leaf below it turns early.
+dict for {key entries} $anchors {
+  set offsets [dict values $entries]
+  set least [tcl::mathfunc::min {*}$offsets]
+  if {$least <= $port_window} continue
+  set chain [stages_ahead [dict get $anchor_iterms $key]]
+  set stages [expr {min(int(round($least / $route_stage_delay)), [llength $chain])}]
+  foreach stage [lrange $chain 0 [expr {$stages - 1}]] {
+    remove_stage $stage
+  }
+  incr leaves_late [dict size $entries]
+  incr stages_removed $stages
+  puts [format "port leaves below %s: %d leaves %+.1f to %+.1f ps from the mean, %d of %d stages removed" \
+    $key [dict size $entries] $least [tcl::mathfunc::max {*}$offsets] $stages [llength $chain]]
 }
 puts [format "port registers %d; mean %.1f ps; %d early leaves (%d stages added), %d late leaves (%d stages removed)" \
   [dict size $port_set] $all_mean $leaves_early $stages_added $leaves_late $stages_removed]
