@@ -1,5 +1,5 @@
 The band layout's detailed route, and the flow fixes for r18's sign-off findings
-===============================================================================
+================================================================================
 
 This round started the detailed route of r17's band layout, stopped it once its first iteration
 had shown that the layout routes worse than r16's open strip, and turned the findings of r18's
@@ -112,3 +112,55 @@ layout had diverged with that mode (GPL-0305 after 3,950 iterations, overflow 2.
 inflated by 57%). The first attempt of both layouts stopped in the legalizer's check, whose
 padding the floorplan's fixed registers beside the taps did not have (DPL-0011, 337 cells);
 the padding is now the global placer's only.
+
+Both layouts from the commit 1a5c0eb (the band layout in main's build folder, the other with
+``TOP_NORTH_BAND=0``; the clock route balance of commit 2b0a8f5, which fed0877 extends), slow
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 35 um band
+     - no band
+   * - global placement (ideal clocks)
+     - -133.3 ps before the placement repair
+     - -120.1 ps before the placement repair
+   * - placement, after its setup repair
+     - -81.9 ps (TNS -4.1 ns), worst ``slice_req_ready[7]_reg`` to ``nf3_req_addr[29]_reg``
+     - -44.7 ps (TNS -0.25 ns), worst ``result_ready`` to ``u_config.in_flight[13]_reg``
+   * - densest 10 um bin of cells after placement (r17's band layout: 89% after global route,
+       with the tree's and hold buffers)
+     - 56%; 13 bins at 50% or more, none at 70%
+     - 57%; 9 bins at 50% or more, none at 70%
+   * - after the tree and its repair
+     - -122.3 ps (TNS -12.8 ns), hold +25.4 / +14.5 ps (SS / FF), 87,275 cells
+     - -133.2 ps (TNS -4.8 ns), hold +23.7 / +14.7 ps, 82,171 cells
+   * - clock balance on global route parasitics
+     - overflow 0 (29 min); groups padded with 17 stages; every port leaf within 25 ps of the
+       mean (841.0 ps)
+     - 41 stages; 6 early port leaves given a stage each; the 8 leaves of the key register's
+       copy gate 58 to 63 ps late, with no delay stage between them and the tap to take off
+   * - global route, before repair
+     - running when this record was written
+     - overflow 10, 2,259,421 um of wire; setup -274.3 ps (TNS -488.1 ns, 3,661 endpoints, the
+       worst into ``slice_rsp_data[631]_reg``), hold -40.8 / -63.1 ps
+
+The densities are of the placed cells only; the tree stage then adds its buffers and the scan
+paths' hold buffers (16,500 to 20,700 cells here), which r17's figure includes. Without the band the
+placement and tree figures are better, but on global route parasitics the response crossbar's
+paths to the slices' response registers fail by up to 274 ps, where r17's band layout failed by
+112.7 ps before repair: the crossbar's cells, no longer held above the band, spread along the
+strip. The repair of both layouts and their global route figures after it were still running
+when the session's records were written; neither layout has been routed in detail, and the
+choice between them waits for those figures.
+
+Not done
+--------
+
+- No layout of this round has a detailed route, so there is no ECO, final database, GDS or
+  sign-off run of the changed flow.
+- The mutant check ran on one core (``make mutants``) beside the rebuilds. It is still not in
+  CI: a landing run with it beside the other checks has not been tried.
+- The key register's copy gate clocks its port registers about 60 ps after the mean on global
+  route parasitics (no-band layout); the clock balance has no stage to take off there.

@@ -510,3 +510,63 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - \-
      - 33,513 (router, after the hold ECO's route); 1,032 shorts at sign-off
      - 9,853
+   * - r19
+     - c1526d4 (stages of r17)
+     - acl_top
+     - detailed route, stopped in its second iteration
+     - \-
+     - \-
+     - \-
+     - 0
+     - 93,522 (router, after iteration 0)
+     - 11,028
+   * - r19
+     - 1a5c0eb, band 35 um
+     - acl_top
+     - detailed placement with setup repair
+     - -81.9
+     - -4.1
+     - \-
+     - \-
+     - \-
+     - 7,846 (before the repair)
+   * - r19
+     - 1a5c0eb, band 35 um
+     - acl_top
+     - clock tree, repaired
+     - -122.3
+     - -12.8
+     - +14.5
+     - \-
+     - \-
+     - 10,177
+   * - r19
+     - 1a5c0eb, no band
+     - acl_top
+     - detailed placement with setup repair
+     - -44.7
+     - -0.25
+     - \-
+     - \-
+     - \-
+     - 7,641 (before the repair)
+   * - r19
+     - 1a5c0eb, no band
+     - acl_top
+     - clock tree, repaired
+     - -133.2
+     - -4.8
+     - +14.7
+     - \-
+     - \-
+     - 9,558
+   * - r19
+     - 1a5c0eb, no band
+     - acl_top
+     - global route, before repair
+     - -274.3
+     - -488.1
+     - -63.1
+     - 10
+     - \-
+     - 9,567
