@@ -929,7 +929,12 @@ At 780 x 390 um the detailed router's violations gathered where the crossbar's c
 were packed in the strip's lowest 35 um, through which the wires to and from the
 north row's pins run. That band is therefore kept free of logic by soft blockages over
 the slice columns, and the south row's crossbar output registers stand above it; the
-global route then had no overflow.
+global route then had no overflow. The detailed route of that layout did worse, though:
+the placer had packed each column's port logic into the 40 um above the band at up to
+89% of a 10 um bin, and the first iteration left a third more violations than the open
+strip's. The global placer therefore pads every top cell by one site on each side; placed
+so, no 10 um bin of the north strip holds more than 56% of cell area, with or without the
+band. Whether the band stays is decided by the detailed route of both layouts.
 
 The north strip holds the port registers, request arbiters and crossbar beside the
 fabric ports, which take 1,248 pins on the north edge. Column p holds slices 2p
