@@ -142,18 +142,40 @@ corner:
      - 41 stages; 6 early port leaves given a stage each; the 8 leaves of the key register's
        copy gate 58 to 63 ps late, with no delay stage between them and the tap to take off
    * - global route, before repair
-     - running when this record was written
+     - overflow 0, 2,174,072 um of wire (r17: 0 and 2,164,081 um); setup -83.4 ps (TNS -3.8 ns),
+       hold +18.4 / -2.9 ps (r17: -112.7 ps, -8.7 ns, -199.7 / -145.4 ps)
      - overflow 10, 2,259,421 um of wire; setup -274.3 ps (TNS -488.1 ns, 3,661 endpoints, the
        worst into ``slice_rsp_data[631]_reg``), hold -40.8 / -63.1 ps
+   * - global route, after repair
+     - setup **+8.6 ps** (TNS 0), hold +5.7 / -11.4 ps with ``scan_en`` free, 87,363 cells,
+       10,212 um2 (r17: -20.4 ps, hold -199.7 / -145.4 ps)
+     - setup -87.3 ps (TNS -3.2 ns), worst ``result_ready`` to ``u_config.in_flight[13]_reg``,
+       hold -44.1 / -63.1 ps, 82,784 cells
 
 The densities are of the placed cells only; the tree stage then adds its buffers and the scan
-paths' hold buffers (16,500 to 20,700 cells here), which r17's figure includes. Without the band the
-placement and tree figures are better, but on global route parasitics the response crossbar's
-paths to the slices' response registers fail by up to 274 ps, where r17's band layout failed by
-112.7 ps before repair: the crossbar's cells, no longer held above the band, spread along the
-strip. The repair of both layouts and their global route figures after it were still running
-when the session's records were written; neither layout has been routed in detail, and the
-choice between them waits for those figures.
+paths' hold buffers (16,500 to 20,700 cells here), which r17's figure includes. Without the band
+the placement and tree figures are better, but on global route parasitics the response
+crossbar's paths to the slices' response registers fail by up to 274 ps before repair and the
+repair leaves -87.3 ps: the crossbar's cells, no longer held above the band, spread along the
+strip. With the band and the padding, the top meets setup at the slow corner on global route
+parasitics for the first time (+8.6 ps), with no overflow, and hold is within 11.4 ps before
+the hold ECO.
+
+.. image:: pictures/acl_top_place_r19.png
+   :width: 700
+   :alt: The band layout placed with padding: the port logic spread along the north strip above the free band, the south row's crossbar output registers in a line at the band's foot, key dispatch and result merge in the west strip, the APB logic in the south strip
+
+The band layout placed with the padding (``make pictures``' drawing of ``3_place.odb``; cells in
+grey, slices as boxes).
+
+Decision
+--------
+
+The band stays the floorplan's default, now with the global placer's padding. Its detailed route
+was started at the end of the session (``make -o top-global-route top-route``: the clock balance
+of commit fed0877 differs from the one this layout was built with only for leaves that have none
+of their own stages above them, and this layout had no port leaf outside the window, so the
+stage was not run again). The no-band layout is not taken further.
 
 Not done
 --------

@@ -570,3 +570,33 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - 10
      - \-
      - 9,567
+   * - r19
+     - 1a5c0eb, no band
+     - acl_top
+     - global route, setup repaired (hold left to the ECO)
+     - -87.3
+     - -3.2
+     - -63.1
+     - 10
+     - \-
+     - 9,725
+   * - r19
+     - 1a5c0eb, band 35 um
+     - acl_top
+     - global route, before repair
+     - -83.4
+     - -3.8
+     - -2.9
+     - 0
+     - \-
+     - 10,181
+   * - r19
+     - 1a5c0eb, band 35 um
+     - acl_top
+     - global route, setup repaired (hold left to the ECO)
+     - +8.6
+     - 0.0
+     - -11.4
+     - 0
+     - \-
+     - 10,212
