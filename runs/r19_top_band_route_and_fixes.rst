@@ -182,7 +182,9 @@ Not done
 
 - No layout of this round has a detailed route, so there is no ECO, final database, GDS or
   sign-off run of the changed flow.
-- The mutant check ran on one core (``make mutants``) beside the rebuilds. It is still not in
-  CI: a landing run with it beside the other checks has not been tried.
+- The mutant check (``make mutants``, one core) was started beside the rebuilds and stopped
+  unfinished after 1 h 47 min, to leave its memory to the detailed route; r12's run took 67
+  minutes. It is still not in CI: a landing run with it beside the other checks has not been
+  tried.
 - The key register's copy gate clocks its port registers about 60 ps after the mean on global
   route parasitics (no-band layout); the clock balance has no stage to take off there.
