@@ -177,6 +177,10 @@ of commit fed0877 differs from the one this layout was built with only for leave
 of their own stages above them, and this layout had no port leaf outside the window, so the
 stage was not run again). The no-band layout is not taken further.
 
+When this record was last written, the route's first iteration had 53,810 violations at 60% of
+the die (r17's band layout at the same point: 57,089, ending at 93,522), so the padding alone
+does not bring the first iteration near r16's 69,740; the markers' places are not yet read.
+
 Not done
 --------
 
