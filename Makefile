@@ -145,8 +145,10 @@ top-synth: kit
 # overflow and -20.4 ps after repair, against 107 and -56.0 ps with the strip open (runs/r17).
 TOP_NORTH_BAND := 35
 # TOP_STRIP_PAIR_STEP 2 lays the M7 strap pairs in the strips and channels every other pitch, the
-# slices keeping every pitch (r21's trial, see flow/floorplan_top.tcl); 1 lays them every pitch.
-TOP_STRIP_PAIR_STEP := 1
+# slices keeping every pitch (see flow/floorplan_top.tcl); 1 lays them every pitch. With 2, half as
+# many M2 to M7 via stacks stand in the strips, and the first two route iterations left 39,697 and
+# 11,725 violations against 63,111 and 31,284 on the same placement (runs/r21).
+TOP_STRIP_PAIR_STEP := 2
 
 top-floorplan: top-synth slice-abstract
 	$(STAGE) 2_floorplan $(TOP)/logs/2_floorplan.log \
@@ -198,10 +200,16 @@ top-global-route: top-clock-balance
 
 # The top's detailed route is the longest stage of the flow; it gets 14 of the machine's 15 threads.
 # TOP_ROUTE_ITERATIONS caps the router's iterations here, TOP_ECO_ROUTE_ITERATIONS in the hold ECO's
-# route; a capped run ends with the violations it has left, for a quick pass through the later stages.
+# route, which carries on from the routed wires.
+# The route stage runs the router's first two iterations (0 and 1), each of which routes every net
+# again; the ECO stages then edit the routed database, and the hold ECO's route repairs the
+# violations of all of it. On a routed database the router leaves routed nets alone in its
+# iterations 0 to 2 (it routes the nets without wires and finds the violations) and repairs
+# around its markers from iteration 3 on. Its iteration 17 would route every net again, so the
+# hold ECO's route stops after iteration 16 at the latest.
 TOP_ROUTE_THREADS := 14
-TOP_ROUTE_ITERATIONS := 64
-TOP_ECO_ROUTE_ITERATIONS := $(TOP_ROUTE_ITERATIONS)
+TOP_ROUTE_ITERATIONS := 1
+TOP_ECO_ROUTE_ITERATIONS := 16
 
 top-route: top-global-route
 	$(STAGE) 5_route $(TOP)/logs/5_route.log \
