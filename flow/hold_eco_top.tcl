@@ -82,12 +82,19 @@ remove_fillers
 # are routed below with the hold buffers' ones.
 repair_design
 repair_timing -hold -hold_margin $hold_margin -verbose
+# The cells that the floorplan anchors are FIRM, which the legalizer does not move: eleven of them
+# that the repair had made wider (INVx2 to INVx3) overlapped their neighbours (DPL-0033, r22). A
+# resized FIRM cell is therefore legalized like a new one and made FIRM again afterwards.
 set statuses [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $places $name] && [[$inst getMaster] getName] eq [dict get $masters $name]} {
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
+  if {![dict exists $places $name]} continue
+  if {[[$inst getMaster] getName] eq [dict get $masters $name]} {
+    dict set statuses $name [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
+  } elseif {[$inst getPlacementStatus] eq "FIRM"} {
+    dict set statuses $name FIRM
+    $inst setPlacementStatus PLACED
   }
 }
 detailed_placement
