@@ -18,6 +18,9 @@ for tool in iverilog vvp yosys timeout; do
 done
 files=$(cd "$root" && python3 scripts/design_files.py acl_top files) || fail "no RTL file list for acl_top"
 
+# Concurrent assertions (the result merge's credit checks) are left to the bench: Icarus 13 stops
+# on them ("sorry: concurrent_assertion_item not supported") unless told to compile only the
+# forms it supports. A compile that fails with no file named in an error still fails the check.
 # Modules Icarus cannot read
 # Icarus 13 rejects some legal forms, such as a packed vector driven partly by assign and partly
 # by always_ff, or a variable index on the left of a packed two-dimensional array. Each module in
@@ -55,9 +58,9 @@ for round in 1 2 3 4; do
     fi
   done
   sources+=("$root/models/fakeram_256x64.sv" "$root/models/fakeram7_64x256.sv" "$root/tb/cells/ICGx1_ASAP7_75t_L.sv")
-  iverilog -g2012 -o "$out/xprop.vvp" -s xprop_tb "${sources[@]}" "$root/tests/own/xprop_tb.sv" \
+  iverilog -g2012 -gsupported-assertions -o "$out/xprop.vvp" -s xprop_tb "${sources[@]}" "$root/tests/own/xprop_tb.sv" \
     > "$out/compile.log" 2>&1 && break
-  unread=$(grep -oE '[^ :]+\.sv:[0-9]+: error' "$out/compile.log" | cut -d: -f1 | xargs -r -n 1 basename | sed 's/\.sv$//' | sort -u)
+  unread=$( (grep -oE '[^ :]+\.sv:[0-9]+: error' "$out/compile.log" || true) | cut -d: -f1 | xargs -r -n 1 basename | sed 's/\.sv$//' | sort -u)
   new=""
   for module in $unread; do
     [[ " $translated " == *" $module "* || $module == xprop_tb ]] || new="$new $module"
