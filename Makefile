@@ -288,6 +288,12 @@ picture-slice-final: slice-final
 		|| { tail -n 20 $(SLICE)/logs/picture_final.log; exit 1; }
 	ls -l $(SLICE)/reports/final.png
 
+# The routed top with its signal wires, the slices drawn from their abstract
+picture-top-final:
+	env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/views STAGE=final $(OPENROAD) flow/picture.tcl > $(TOP)/logs/picture_final.log 2>&1 \
+		|| { tail -n 20 $(TOP)/logs/picture_final.log; exit 1; }
+	ls -l $(TOP)/reports/final.png
+
 # Sign-off
 # The machine's signoff command is the project's sign-off; each partial run gets its own folder.
 

@@ -162,10 +162,15 @@ global_connect
 # The router can stop with DRT-1231 (a pin without an access point) on a cell that the ECO did not
 # touch. The wires of that cell's nets are then removed too and the route runs again, six times at
 # most.
+# The global route settings give M8 to the global router (with no capacity); the detailed router
+# reads the same layer range, and in r22 it took a signal to M8 beside a VDD strap (two shorts).
+# Signals are therefore held to M2 to M7 for the detailed route and given M8 back for the global
+# route of a retry.
 proc route_eco {} {
-  global out block
+  global out block min_routing_layer min_clock_layer
   set log $out/reports/hold_eco_route.log
   for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    routing_layers
     if {![catch {tee -file $log "detailed_route -output_drc $out/reports/hold_eco_drc.rpt \
         -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1"} message]} {
       return
@@ -196,6 +201,7 @@ proc route_eco {} {
         }
       }
     }
+    set_routing_layers -signal $min_routing_layer-M8 -clock $min_clock_layer-M8
     route_top $out/reports/congestion_hold_eco.rpt
   }
   error "detailed route failed six times with pins that have no access point"
