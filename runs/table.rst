@@ -650,3 +650,33 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - 10
      - 11,725 (router, after iteration 1)
      - 10,257
+   * - r22
+     - f9a5ade, slice from its global route
+     - acl_slice
+     - detailed route, ECO, final, views; whole sign-off run (SIGNOFF PASS)
+     - +10.5
+     - 0
+     - +3.0 (FF, sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,771
+   * - r22
+     - the commits of the r22 record, r21's trial route
+     - acl_top
+     - setup ECO on the route of two iterations
+     - -93.3
+     - -1.1
+     - -15.7 (FF, before the hold ECO)
+     - 10
+     - 11,725 (router, route stage)
+     - 10,257
+   * - r22
+     - the commits of the r22 record, r21's trial route
+     - acl_top
+     - hold ECO with its route capped at iteration 0, final, GDS; whole sign-off run
+     - -94.0
+     - -1.4
+     - -5.8 (FF)
+     - 10
+     - 21,342 (router); 1,616 (deck, a fifth of the windows)
+     - 10,299
