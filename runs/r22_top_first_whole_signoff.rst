@@ -26,6 +26,10 @@ Flow changes
   found none. It now compiles the assertion forms that Icarus supports and leaves the rest to the
   bench, and a compile that fails with no file named still fails with the compiler's log.
 
+The layout of the whole run below comes from commit 0c86ee7 (``make top-final
+TOP_ECO_ROUTE_ITERATIONS=0``); the later commits of this round change no stage that it ran but the
+hold ECO's route layers (19bb889) and the reset simulation's script (642e1a7).
+
 Slice
 -----
 

@@ -661,7 +661,7 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - 0 (router), 0 (deck)
      - 4,771
    * - r22
-     - the commits of the r22 record, r21's trial route
+     - 0c86ee7, r21's trial route
      - acl_top
      - setup ECO on the route of two iterations
      - -93.3
@@ -671,7 +671,7 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - 11,725 (router, route stage)
      - 10,257
    * - r22
-     - the commits of the r22 record, r21's trial route
+     - 0c86ee7 with TOP_ECO_ROUTE_ITERATIONS=0
      - acl_top
      - hold ECO with its route capped at iteration 0, final, GDS; whole sign-off run
      - -94.0
