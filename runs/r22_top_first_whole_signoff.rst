@@ -27,8 +27,9 @@ Flow changes
   bench, and a compile that fails with no file named still fails with the compiler's log.
 
 The layout of the whole run below comes from commit 0c86ee7 (``make top-final
-TOP_ECO_ROUTE_ITERATIONS=0``); the later commits of this round change no stage that it ran but the
-hold ECO's route layers (19bb889) and the reset simulation's script (642e1a7).
+TOP_ECO_ROUTE_ITERATIONS=0``). Of the later commits of this round, 19bb889 changes the hold ECO's
+route layers, so ``make top-final`` runs that stage and the ones after it again, and 642e1a7 the
+reset simulation's script.
 
 Slice
 -----
