@@ -614,49 +614,148 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -max_columns 2 -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells acl_slice -halo {1 1 1 1}
-# With every other pair in the strips, each slice gets its pairs at the full pitch, centred on it.
-# pdngen cuts the core grid's straps where a macro grid lies, and lays the macro grid's first strap
-# 0.528 um plus the offset from the slice's west edge (read on the floorplan database); the check
-# after pdngen holds every slice to the intended pairs. These pairs stand 0.512 um off the core
-# grid's phase (r21).
-set pair_width 1.344
-set slice_pairs [expr {int(($slice_width - $pair_width) / $m7_pitch) + 1}]
-set pair_west [expr {($slice_width - ($slice_pairs - 1) * $m7_pitch - $pair_width) / 2.0}]
+# Over each slice the M7 pairs stand at the full pitch and on the core grid's phase, VSS west of
+# VDD as in the core grid, so that each strap over a slice runs on in line with the core grid's
+# straps (every other one of them with TOP_STRIP_PAIR_STEP 2) and the drop onto the slice's M6
+# straps keeps every pitch. pdngen centres a grid's first strap (VSS) on its offset, from the core
+# area's edge for the core grid and from the macro's west edge for a macro grid (read on the
+# floorplan database), so each column of slices gets a grid of its own: the columns stand 16
+# pitches plus 8 nm apart. The core grid's straps are cut a halo short of a macro grid; in the
+# channel between the rows a 1 um halo left the rails of the channel's first and last rows with no
+# stack over a slice's width (62.7 mV, r22) and stranded V7 cuts at the straps' ends, so the halo
+# is kept at the slices' sides only. The checks after pdngen hold every slice to its pairs. With
+# TOP_STRIP_PAIR_STEP 1 the core grid's straps run over the slices.
+set core_phase [expr {$margin + fmod([lindex $channel_centers 0] - 0.672 - $margin, $m7_pitch)}]
+set slice_offsets [dict create]
 if {$strip_step == 2} {
-  add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.256 -pitch $m7_pitch -offset [expr {$pair_west - 0.528}]
-}
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
-if {$strip_step == 2} {
-  add_pdn_connect -grid slices -layers {M7 M8}
+  set grid 0
+  foreach column $columns {
+    set names {}
+    foreach inst $slices {
+      if {abs(double([[$inst getBBox] xMin]) / $dbu - $column) < 0.001} {
+        # pdngen matches -instances as regular expressions on the database's names
+        lappend names ^[regsub -all {[][\\.^$*+?(){}|]} [$inst getName] {\\&}]$
+      }
+    }
+    set offset [expr {fmod($core_phase - $column, $m7_pitch)}]
+    if {$offset < 0} {
+      set offset [expr {$offset + $m7_pitch}]
+    }
+    set offset [expr {round($offset * 1000.0) / 1000.0}]
+    dict set slice_offsets [format %.3f $column] $offset
+    define_pdn_grid -name slices_$grid -voltage_domains CORE -macro -instances $names -halo {1 0 1 0}
+    add_pdn_stripe -grid slices_$grid -layer M7 -width 0.544 -spacing 0.256 -pitch $m7_pitch \
+      -offset $offset -starts_with GROUND
+    add_pdn_connect -grid slices_$grid -layers {M6 M7} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid slices_$grid -layers {M7 M8}
+    incr grid
+  }
+} else {
+  define_pdn_grid -name slices -voltage_domains CORE -macro -cells acl_slice -halo {1 1 1 1}
+  add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 }
 pdngen
 
 # With every other pair in the strips, each slice carries its pairs of M7 straps at the full pitch,
-# the first at its intended place.
+# on the core grid's phase: its VDD straps from 0.528 um plus its column's offset, as many as fit,
+# each with its VSS strap 0.8 um west of it.
 if {$strip_step == 2} {
+  # The core grid's first VDD strap in the west strip gives its phase.
+  set core_vdd {}
+  foreach wire [[$block findNet VDD] getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M7"} continue
+      set x [expr {double([$shape xMin]) / $dbu}]
+      if {$x < $slice_x0 - 2.0 && ($core_vdd eq "" || $x < $core_vdd)} {
+        set core_vdd $x
+      }
+    }
+  }
+  if {$core_vdd eq ""} {
+    error "floorplan: no M7 VDD strap in the west strip"
+  }
   foreach inst $slices {
     set box [$inst getBBox]
     set west [expr {double([$box xMin]) / $dbu}]
     set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-    set straps {}
-    foreach wire [[$block findNet VDD] getSWires] {
-      foreach shape [$wire getWires] {
-        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M7"} continue
-        if {[$shape yMin] > $middle || [$shape yMax] < $middle} continue
-        set x [expr {double([$shape xMin]) / $dbu - $west}]
-        if {$x >= 0 && $x < $slice_width} {
-          lappend straps $x
+    foreach net {VDD VSS} {
+      set found {}
+      foreach wire [[$block findNet $net] getSWires] {
+        foreach shape [$wire getWires] {
+          if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M7"} continue
+          if {[$shape yMin] > $middle || [$shape yMax] < $middle} continue
+          set x [expr {double([$shape xMin]) / $dbu - $west}]
+          if {$x >= 0 && $x < $slice_width} {
+            lappend found $x
+          }
         }
       }
+      set m7($net) [lsort -real $found]
     }
-    set straps [lsort -real $straps]
-    if {[llength $straps] != $slice_pairs || abs([lindex $straps 0] - $pair_west) > 0.01} {
-      error "floorplan: [$inst getName] has M7 VDD straps at [join $straps {, }] um from its west edge, not $slice_pairs from $pair_west um at $m7_pitch um"
+    set straps $m7(VDD)
+    # VSS stands 0.8 um west of each VDD strap, as in the core grid.
+    if {[llength $m7(VSS)] != [llength $straps]} {
+      error "floorplan: [$inst getName] has [llength $m7(VSS)] M7 VSS straps and [llength $straps] VDD straps"
+    }
+    foreach vss $m7(VSS) vdd $straps {
+      if {abs($vdd - $vss - 0.8) > 0.002} {
+        error "floorplan: [$inst getName] has an M7 VSS strap at $vss um from its west edge beside VDD at $vdd um"
+      }
+    }
+    set first [expr {[dict get $slice_offsets [format %.3f $west]] + 0.528}]
+    set count [expr {int(($slice_width - $first - 0.544) / $m7_pitch) + 1}]
+    if {[llength $straps] != $count || abs([lindex $straps 0] - $first) > 0.002} {
+      error "floorplan: [$inst getName] has M7 VDD straps at [join $straps {, }] um from its west edge, not $count from $first um at $m7_pitch um"
     }
     foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
-      if {abs($right - $left - $m7_pitch) > 0.01} {
+      if {abs($right - $left - $m7_pitch) > 0.002} {
         error "floorplan: [$inst getName] has M7 VDD straps $left and $right um from its west edge"
+      }
+    }
+    set phase [expr {fmod($west + [lindex $straps 0] - $core_vdd, $m7_pitch)}]
+    if {$phase > 0.002 && $phase < $m7_pitch - 0.002} {
+      error "floorplan: [$inst getName] has its M7 straps $phase um off the core grid's phase"
+    }
+  }
+}
+
+# Every V6 and V7 cut of the supply stands inside one M7 shape of its net, and every V7 cut inside
+# one M8 shape too. With the halo above and below the slices, pdngen had cut the channel's M7
+# straps short of the M8 straps at the north row's edge and left 28 VSS via arrays reaching 7 nm
+# past them (deck rule V7.AUX.1, r22).
+foreach net_name {VDD VSS} {
+  set shapes [dict create M7 {} M8 {}]
+  set cuts {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia]} {
+        set via [$shape getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$shape getTechVia]
+        }
+        if {[string match via6_7* [$via getName]] || [string match via7_8* [$via getName]]} {
+          lappend cuts [list [$via getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      } elseif {[[$shape getTechLayer] getName] in {M7 M8}} {
+        dict lappend shapes [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  foreach cut $cuts {
+    lassign $cut name x0 y0 x1 y1
+    set layers [expr {[string match via7_8* $name] ? {M7 M8} : {M7}}]
+    foreach layer $layers {
+      set inside 0
+      foreach box [dict get $shapes $layer] {
+        lassign $box a0 b0 a1 b1
+        if {$a0 <= $x0 && $b0 <= $y0 && $a1 >= $x1 && $b1 >= $y1} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        error [format "floorplan: a %s via of %s at (%.3f, %.3f) um reaches past the %s straps" $name $net_name \
+          [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] $layer]
       }
     }
   }
