@@ -212,12 +212,19 @@ Decision
 --------
 
 Every other strap pair in the strips stays the default for routing: its route left the fewest
-violations of any layout so far (11,725 after two iterations). Before the next route the grid
-needs two changes, both in the floorplan: the slices' own M7 pairs on the core grid's phase, and
-the core grid's straps carried to the slices' edges in the channels (no halo cut there), so that
-every rail of a channel row meets a stack; then the strips' drop (19 to 24 mV against 14 mV)
-needs more feed than every other pair gives: wider M8 and M9 straps, or a denser M2 to M7 feed
-outside the crossbar's dense region. The route itself needs its
+violations of any layout so far (11,725 after two iterations). Two of the grid's faults are
+fixed in the floorplan (commit ebd7ae5), which has been run and checked at the floorplan stage
+only: each column of slices gets a macro grid whose pairs stand in line with the core grid's,
+and the macro grids keep their halo at the slices' sides only, so the core grid's straps in the
+channel between the rows reach the slices' edges. Run on this round's netlist, the VDD straps
+in that channel now run from y 162.783 um (r22: 163.323 um) and so meet the first row's rail at
+162.81 um, pdngen warns of no removed via (r22: 28), and the stage's new checks pass: every
+slice's pairs on the core grid's measured phase (the check failed on a planted 0.5 um offset)
+and every V6 and V7 cut inside the M7 and M8 shapes of its net (it failed on the r22 halo, with
+the 28 stranded VSS arrays at y 172.653 um). With a pair every pitch the stage writes a
+byte-identical database. The strips' drop (19 to 24 mV against 14 mV) still needs more feed
+than every other pair gives: wider M8 and M9 straps, or a denser M2 to M7 feed outside the
+crossbar's dense region. The route itself needs its
 repair iterations: the hold ECO's route, uncapped, spends about an hour in its three incremental
 iterations before it repairs anything, so the next route to convergence runs in a session of
 its own, followed by the final stage and a whole sign-off run.
