@@ -1033,9 +1033,15 @@ In the strips and channels the cells' M1 and M2 rails (one every 0.27 um) meet e
 strap in a stack of vias through M3 to M6. Each stack has two cuts a level at a 78 nm
 cut pitch, with pads about 0.1 um wide, rather than stacks over the strap's whole width:
 those had pads 0.5 um wide at every rail, walled the routing along each strap pair,
-and held most of the detailed router's violations (r20). In the strips' densest cells a
-stack carries about 29 uA (1.1 mV across it) and the rail between two stacks drops about
-1 mV (an estimate, r21); the sign-off IR check has not yet been run on this grid.
+and held most of the detailed router's violations (r20). Since r22 the strips and
+channels carry a strap pair every other pitch (21.26 um), which halves the stacks, while
+over each slice the pairs keep every pitch, in line with the strips' pairs, so that
+every M6 strap of the slice is still fed from each pair. On the first layout with every
+other pair the sign-off IR check read 19 to 24 mV in the strips, over the top's 14 mV,
+and 62.7 mV in the rows at the edges of the channel between the rows, where the grid
+then left the rails without a stack over a slice's width (r22); the floorplan has since
+carried the channel's straps to the slices' edges. The strips need more feed than every
+other pair gives; the grid is not final.
 
 Every SRAM counts 5 mW on top of its Liberty power, so the 72 macros alone draw
 360 mW, 45 mW per slice. Spread over 20,000 um2 that is a high power density, and IR
