@@ -206,7 +206,8 @@ arrays at that height and warned of each (PDN-0195).
 Power at the workload: 492.3 mW, 434.5 mW of it the eight slices at their own run's 54.31 mW.
 The figures of the checks that ``runs/signoff.csv`` holds were written afterwards by
 ``signoff run -j 12 signoff/acl_top.toml --only bench,size,placement,routing,power,slack,constrained,exceptions --record``
-on the same layout.
+on the same layout (16 figures, the same values as the whole run's), so the pending row for
+record goes.
 
 Decision
 --------
