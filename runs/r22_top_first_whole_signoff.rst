@@ -125,7 +125,8 @@ lock was not applicable for the reason given for the slice. Results by check:
    * - mutants
      - FAIL
      - 24 of 30 caught: the survivors' proofs were killed for memory (Yosys exited with -9) beside
-       the other checks; the test command's run on one core catches 27 of 30
+       the other checks; the test command's run on one core catches 27 of 30. A pending row for
+       it failed the landing check, where the check passes, and was taken out again
    * - routing
      - OPEN
      - 20,545 violations (end-of-line keep-out on M2, M3 and M4: 4,668, 2,499 and 1,446; shorts
