@@ -680,3 +680,13 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - 10
      - 21,342 (router); 1,616 (deck, a fifth of the windows)
      - 10,299
+   * - r22
+     - ebd7ae5, the fixed floorplan (channel straps to the slices' edges)
+     - acl_top
+     - global route, setup repaired (hold left to the ECO)
+     - -50.3
+     - -3.2
+     - -2.8 (FF)
+     - 10
+     - \-
+     - 10,252
