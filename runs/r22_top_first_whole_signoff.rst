@@ -216,8 +216,10 @@ The fixed floorplan up to global route
 ``make top-global-route`` on main after commit ebd7ae5 (4 threads, beside the landing run of
 CI): the placement is r21's to the digit (-81.9 ps after repair, the same report), since the
 grid does not enter global placement. The clock balance padded 15 groups with 17 stages and
-found every port register's leaf near the mean (851.2 ps). The global route: 10 gcells of
-overflow, all on M6 at y 24 to 25 um along the south row's edge pins, as in r21's trial;
+found every port register's leaf near the mean (851.2 ps). The first global route left an
+overflow of 9 (10 entries in its congestion report), all on M6 at y 24 to 25 um along the south
+row's edge pins, as in r21's trial; the stage's log prints no overflow for the incremental route
+after repair;
 setup -132.0 ps before repair and -50.3 ps after it (TNS -3.2 ns), against -77.6 ps (TNS
 -46.6 ns) for r21's trial grid on the same placement; hold +7.8 ps (SS) and -2.8 ps (FF) before
 the hold ECO. The stage took 1,867 s. This build has not been routed.

@@ -687,6 +687,6 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - -50.3
      - -3.2
      - -2.8 (FF)
-     - 10
+     - 9 (first route)
      - \-
      - 10,252
