@@ -528,9 +528,9 @@ Bits that a register does not define read 0. No readable field is wider than 16 
 always 0.
 
 STATUS is served on ``pclk`` from synchronized copies, so at the end of a read its
-bits lag the core by at most three ``pclk`` cycles, and it can be read during a core
-reset. A key is in the engine from the edge at which it is accepted until the edge at
-which its result is transferred. The value 0x7 stands while the core is in reset and
+bits lag the core by at most three ``pclk`` cycles and one ``clk`` cycle, and it can
+be read during a core reset. A key is in the engine from the edge at which it is
+accepted until the edge at which its result is transferred. The value 0x7 stands while the core is in reset and
 for at most three ``pclk`` cycles after the APB logic leaves reset, until the copies
 have arrived. A STATUS read that starts after a RULESET write has ended shows DRAINED
 for the new selection.

@@ -441,9 +441,10 @@ register placed near the port, and that landing register clears a cycle later. I
 that cycle every port skips it, so no request is taken twice. The port then serves
 its two own slices and the remote register round-robin. A request from another
 column therefore takes one or two cycles more, which only a non-default port map
-sees. A slice mapped to another column's port passes it at most one request every
-three cycles, so of back-to-back requests only the first is just one or two cycles
-later.
+sees. A slice mapped to another column's port moves at most one request every three
+cycles into that port's remote register. Its back-to-back requests therefore leave at
+least three cycles apart, except those that already waited in the top while the port
+was stalled, and only the first is just one or two cycles later.
 
 On the response side every port has an input register with a skid. The beat at the
 head of a port goes to slice ID[8:6]. A slice takes one beat per cycle and has no
