@@ -186,25 +186,25 @@ top-place: top-global-place
 
 top-scan: top-place
 	$(STAGE) 3_scan $(TOP)/logs/3_scan.log \
-		"$(PNR_SCRIPTS) flow/scan_stitch_top.tcl flow/scan_timing.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/3_place.odb" \
+		"$(PNR_SCRIPTS) flow/scan_stitch_top.tcl flow/scan_timing.tcl flow/scan_en_top.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/3_place.odb" \
 		"$(TOP)/3_scan.odb $(TOP)/reports/scan_chains.txt" \
 		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract $(OPENROAD) flow/scan_stitch_top.tcl
 
 top-cts: top-scan
 	$(STAGE) 4_cts $(TOP)/logs/4_cts.log \
-		"$(PNR_SCRIPTS) flow/cts_top.tcl flow/clock_trunk_top.tcl flow/clock_balance_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/3_scan.odb" \
+		"$(PNR_SCRIPTS) flow/cts_top.tcl flow/clock_trunk_top.tcl flow/clock_balance_top.tcl flow/scan_timing.tcl flow/scan_en_top.tcl flow/summary.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/3_scan.odb" \
 		"$(TOP)/4_cts.odb" \
 		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract $(OPENROAD) flow/cts_top.tcl
 
 top-clock-balance: top-cts
 	$(STAGE) 5_0_clock_balance $(TOP)/logs/5_0_clock_balance.log \
-		"$(PNR_SCRIPTS) flow/clock_route_balance_top.tcl flow/route_setup_top.tcl flow/scan_timing.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/4_cts.odb" \
+		"$(PNR_SCRIPTS) flow/clock_route_balance_top.tcl flow/route_setup_top.tcl flow/scan_timing.tcl flow/scan_en_top.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/4_cts.odb" \
 		"$(TOP)/5_0_clock_balance.odb" \
 		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract $(OPENROAD) flow/clock_route_balance_top.tcl
 
 top-global-route: top-clock-balance
 	$(STAGE) 5_1_global_route $(TOP)/logs/5_1_global_route.log \
-		"$(PNR_SCRIPTS) flow/global_route_top.tcl flow/route_setup_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/5_0_clock_balance.odb" \
+		"$(PNR_SCRIPTS) flow/global_route_top.tcl flow/route_setup_top.tcl flow/scan_timing.tcl flow/scan_en_top.tcl flow/summary.tcl constraints/acl_top.func.sdc $(SLICE_VIEWS) $(TOP)/5_0_clock_balance.odb" \
 		"$(TOP)/5_1_global_route.odb" \
 		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/abstract $(OPENROAD) flow/global_route_top.tcl
 
@@ -230,20 +230,20 @@ top-route: top-global-route
 top-eco: top-route slice-views
 	bash scripts/same_abstract.sh $(SLICE)/abstract/acl_slice.lef $(SLICE)/views/acl_slice.lef
 	$(STAGE) 5_2_eco $(TOP)/logs/5_2_eco.log \
-		"$(PNR_SCRIPTS) flow/eco_top.tcl flow/route_setup_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(ROUTED_SLICE_VIEWS) $(TOP)/5_route.odb" \
+		"$(PNR_SCRIPTS) flow/eco_top.tcl flow/route_setup_top.tcl flow/scan_timing.tcl flow/scan_en_top.tcl flow/summary.tcl constraints/acl_top.func.sdc $(ROUTED_SLICE_VIEWS) $(TOP)/5_route.odb" \
 		"$(TOP)/5_2_eco.odb $(TOP)/objects/5_route.spef" \
 		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/views $(OPENROAD) flow/eco_top.tcl
 
 # Hold repair on the routed top, with the incremental routes; the detailed router's thread count
 top-hold-eco: top-eco
 	$(STAGE) 5_3_hold_eco $(TOP)/logs/5_3_hold_eco.log \
-		"$(PNR_SCRIPTS) flow/hold_eco_top.tcl flow/route_setup_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(ROUTED_SLICE_VIEWS) $(TOP)/5_2_eco.odb $(TOP)/objects/5_route.spef" \
+		"$(PNR_SCRIPTS) flow/hold_eco_top.tcl flow/route_setup_top.tcl flow/scan_timing.tcl flow/scan_en_top.tcl flow/summary.tcl constraints/acl_top.func.sdc $(ROUTED_SLICE_VIEWS) $(TOP)/5_2_eco.odb $(TOP)/objects/5_route.spef" \
 		"$(TOP)/5_3_hold_eco.odb" \
 		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/views ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) openroad -threads $(TOP_ROUTE_THREADS) -exit flow/hold_eco_top.tcl
 
 top-final: top-hold-eco
 	$(STAGE) 6_final $(TOP)/logs/6_final.log \
-		"$(PNR_SCRIPTS) flow/final_top.tcl flow/scan_timing.tcl flow/summary.tcl constraints/acl_top.func.sdc $(ROUTED_SLICE_VIEWS) $(TOP)/5_3_hold_eco.odb" \
+		"$(PNR_SCRIPTS) flow/final_top.tcl flow/scan_timing.tcl flow/scan_en_top.tcl flow/summary.tcl constraints/acl_top.func.sdc $(ROUTED_SLICE_VIEWS) $(TOP)/5_3_hold_eco.odb" \
 		"$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef" \
 		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/views $(OPENROAD) flow/final_top.tcl
 	bash scripts/same_abstract.sh $(SLICE)/abstract/acl_slice.lef $(SLICE)/views/acl_slice.lef

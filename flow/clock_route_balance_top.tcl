@@ -9,6 +9,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_checkpoint 4_cts.odb
 source flow/scan_timing.tcl
+source flow/scan_en_top.tcl
 source flow/route_setup_top.tcl
 route_top $out/reports/congestion_clock_balance.rpt
 

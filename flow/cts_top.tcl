@@ -3,6 +3,7 @@ source flow/common.tcl
 load_checkpoint 3_scan.odb
 set_dont_use $dont_use_cells
 source flow/scan_timing.tcl
+source flow/scan_en_top.tcl
 
 # Clock wires
 # The platform's 51 ohm/um for clock wires is a mix of the lower layers; the tree routes on
@@ -26,6 +27,7 @@ source flow/clock_balance_top.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 source flow/scan_timing.tcl
+source flow/scan_en_top.tcl
 estimate_parasitics -placement
 report_timing_summary $out/reports/cts_before_repair_timing.txt
 

@@ -32,6 +32,7 @@ foreach corner $corner_names {
 # input budgets moved by 40 ps (r18). So the constraints come after the extracted parasitics.
 read_constraints
 source flow/scan_timing.tcl
+source flow/scan_en_top.tcl
 source flow/summary.tcl
 report_stage_summary $out/reports/eco_before.txt
 

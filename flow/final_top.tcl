@@ -47,6 +47,7 @@ foreach corner $corner_names {
 # Constraints after the parasitics (setup ECO stage)
 read_constraints
 source flow/scan_timing.tcl
+source flow/scan_en_top.tcl
 source flow/summary.tcl
 
 # Reports

@@ -6,6 +6,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_checkpoint 5_0_clock_balance.odb
 source flow/scan_timing.tcl
+source flow/scan_en_top.tcl
 source flow/summary.tcl
 set_dont_use $dont_use_cells
 source flow/route_setup_top.tcl

@@ -36,6 +36,7 @@ foreach corner $corner_names {
 # takes as the mean clock arrival (setup ECO stage)
 read_constraints
 source flow/scan_timing.tcl
+source flow/scan_en_top.tcl
 source flow/summary.tcl
 report_stage_summary $out/reports/hold_eco_before.txt
 

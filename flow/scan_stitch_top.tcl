@@ -182,12 +182,50 @@ odb::dbIntProperty_create $block scan_chains $chain_count
 
 # Scan enable and test mode
 # Case analysis in the SDC hid both from buffer_ports and repair_design. Once freed, scan_en gets a
-# buffer tree for the top's flops and clock gates and the slices' pins.
+# buffer tree for the top's flops and clock gates from repair_design.
+# The slices' pins get a chain of their own: a port buffer, then a repeater per column in the channel
+# between the rows, 5 um west of the column's east edge, where both slices of the column have their
+# scan_en pins on their north edges. Each repeater drives the next and its column's two pins. On the
+# shared net, repair_design had strung 46 repeaters in a row, each with 30 to 57 loads, for slew
+# alone: 4.33 ns from the port to slice 6 (r23). On a net of only the slices' pins it lays none,
+# since their views give those pins no slew limit: 6.4 ns of slew at slice 6 on placement estimates.
 source flow/scan_timing.tcl
+source flow/scan_en_top.tcl
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+proc slice_repeater {name input_net output_net x y} {
+  global block repeater_master
+  set buffer [odb::dbInst_create $block $repeater_master $name]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+set scan_en_pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set previous [odb::dbNet_create $block scan_en_slices]
+slice_repeater scan_en_slice_buffer [[$block findBTerm scan_en] getNet] $previous \
+  [$scan_en_pin xMin] [expr {[$scan_en_pin yMax] + 10 * [$repeater_master getHeight]}]
+set row_tops [lsort -integer -unique [lmap inst $slices { [$inst getBBox] yMax }]]
+set row_bottoms [lsort -integer -unique [lmap inst $slices { [$inst getBBox] yMin }]]
+set channel_y [expr {([lindex $row_tops 0] + [lindex $row_bottoms end]) / 2}]
+set column 0
+foreach edge [lsort -integer -unique [lmap inst $slices { [$inst getBBox] xMax }]] {
+  set net [odb::dbNet_create $block scan_en_slices_$column]
+  slice_repeater scan_en_slice_repeater_$column $previous $net [expr {$edge - 5 * $dbu}] $channel_y
+  foreach slice $slices {
+    if {[[$slice getBBox] xMax] != $edge} continue
+    set iterm [$slice findITerm scan_en]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set previous $net
+  incr column
+}
 foreach port {scan_en test_mode} {
   set bterm [$block findBTerm $port]
   set port_net [$bterm getNet]
-  set loads [$port_net getITerms]
+  set loads [lmap iterm [$port_net getITerms] {
+    expr {[[$iterm getInst] getName] eq "scan_en_slice_buffer" ? [continue] : $iterm}
+  }]
   set buffered [odb::dbNet_create $block ${port}_buffered]
   foreach iterm $loads {
     $iterm disconnect
