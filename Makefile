@@ -19,7 +19,7 @@ rtl_inputs = $(shell python3 scripts/design_files.py $(1) files) $(wildcard desi
 
 .PHONY: kit slice-synth slice-floorplan slice-global-place slice-place slice-scan slice-cts slice-global-route slice-route \
 	slice-eco slice-final slice-views slice-abstract \
-	top-synth top-floorplan top-global-place top-place top-scan top-cts top-clock-balance top-global-route top-route top-eco top-hold-eco top-final top-views \
+	top-synth top-floorplan top-global-place top-place top-scan top-cts top-clock-balance top-global-route top-route top-eco top-hold-eco top-setup-swap top-final top-views \
 	ci-flow ci-scan check-selftest pictures picture-slice-final picture-top-markers
 
 kit:
@@ -241,9 +241,16 @@ top-hold-eco: top-eco
 		"$(TOP)/5_3_hold_eco.odb" \
 		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/views ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) openroad -threads $(TOP_ROUTE_THREADS) -exit flow/hold_eco_top.tcl
 
-top-final: top-hold-eco
+# LVT to SLVT swaps on the setup paths that the hold ECO slowed; no wire changes
+top-setup-swap: top-hold-eco
+	$(STAGE) 5_4_setup_swap $(TOP)/logs/5_4_setup_swap.log \
+		"$(PNR_SCRIPTS) flow/setup_swap_top.tcl flow/vt_swap.tcl flow/route_setup_top.tcl flow/scan_timing.tcl flow/scan_en_top.tcl flow/summary.tcl constraints/acl_top.func.sdc $(ROUTED_SLICE_VIEWS) $(TOP)/5_3_hold_eco.odb" \
+		"$(TOP)/5_4_setup_swap.odb" \
+		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/views $(OPENROAD) flow/setup_swap_top.tcl
+
+top-final: top-setup-swap
 	$(STAGE) 6_final $(TOP)/logs/6_final.log \
-		"$(PNR_SCRIPTS) flow/final_top.tcl flow/scan_timing.tcl flow/scan_en_top.tcl flow/summary.tcl constraints/acl_top.func.sdc $(ROUTED_SLICE_VIEWS) $(TOP)/5_3_hold_eco.odb" \
+		"$(PNR_SCRIPTS) flow/final_top.tcl flow/scan_timing.tcl flow/scan_en_top.tcl flow/summary.tcl constraints/acl_top.func.sdc $(ROUTED_SLICE_VIEWS) $(TOP)/5_4_setup_swap.odb" \
 		"$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef" \
 		env LEVEL=acl_top SLICE_VIEWS=$(SLICE)/views $(OPENROAD) flow/final_top.tcl
 	bash scripts/same_abstract.sh $(SLICE)/abstract/acl_slice.lef $(SLICE)/views/acl_slice.lef

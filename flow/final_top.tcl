@@ -7,7 +7,7 @@ foreach corner $corner_names {
     read_liberty -corner $corner $lib
   }
 }
-read_db $out/5_3_hold_eco.odb
+read_db $out/5_4_setup_swap.odb
 routing_layers
 
 global_connect
