@@ -17,16 +17,16 @@ acl_slice,wire_length_um,240740
 acl_top,bench_key_interval_cycles,3.999
 acl_top,bench_key_to_request_cycles,8
 acl_top,bench_response_to_request_cycles,5
-acl_top,cell_area_um2,9790
+acl_top,cell_area_um2,9817.22
 acl_top,core_area_um2,299062
 acl_top,die_area_um2,304200
 acl_top,excepted_endpoints,489
 acl_top,exceptions,12
-acl_top,hold_slack_ns,-0.041082
+acl_top,hold_slack_ns,0.005483
 acl_top,max_delays_ns,12.8
 acl_top,period_ns,1
-acl_top,power_mw,492.335
-acl_top,setup_slack_ns,-0.04753
+acl_top,power_mw,492.409
+acl_top,setup_slack_ns,-0.039185
 acl_top,synth_cells,38777
 acl_top,timed_endpoints,54337
-acl_top,wire_length_um,2.08422e+06
+acl_top,wire_length_um,2.08705e+06

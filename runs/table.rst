@@ -721,3 +721,24 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - 9
      - 24,461 (router); 23,263 (sign-off's routing check)
      - 10,292
+   * - r24
+     - 83a1012
+     - acl_top
+     - from the scan stage (r23's placement) to global route, setup repaired (hold left to the ECO)
+     - -41.9
+     - -12.96
+     - -16.9 (FF)
+     - 8 (first route)
+     - \-
+     - 10,265
+   * - r24
+     - e45f178 with TOP_ECO_ROUTE_ITERATIONS=0
+     - acl_top
+     - route (two iterations), setup ECO, hold ECO with its route capped at iteration 0, setup
+       swaps, final, GDS, views; sign-off run without the mutant check
+     - -39.2
+     - -0.15
+     - +5.4 (FF, flow); both modes pass at sign-off
+     - 8
+     - 22,245 (router); 21,367 (sign-off's routing check)
+     - 10,319
