@@ -212,14 +212,15 @@ top-global-route: top-clock-balance
 # TOP_ROUTE_ITERATIONS caps the router's iterations here, TOP_ECO_ROUTE_ITERATIONS in the hold ECO's
 # route, which carries on from the routed wires.
 # The route stage runs the router's first two iterations (0 and 1), each of which routes every net
-# again; the ECO stages then edit the routed database, and the hold ECO's route repairs the
-# violations of all of it. On a routed database the router leaves routed nets alone in its
-# iterations 0 to 2 (it routes the nets without wires and finds the violations) and repairs
-# around its markers from iteration 3 on. Its iteration 17 would route every net again, so the
-# hold ECO's route stops after iteration 16 at the latest.
+# again; the ECO stages then edit the routed database. The hold ECO's route runs iteration 0 only:
+# on a routed database it routes the nets that the ECOs left without wires, leaves the other nets'
+# wires alone and reports the violations; it does not repair them. This is the flow of every
+# recorded top sign-off run. With a higher cap the router goes on to repair around its markers
+# (from iteration 3); on this layout it then stops with DRT-0206 (a net left open,
+# checkConnectivity), so no cap above 0 is known to finish.
 TOP_ROUTE_THREADS := 14
 TOP_ROUTE_ITERATIONS := 1
-TOP_ECO_ROUTE_ITERATIONS := 16
+TOP_ECO_ROUTE_ITERATIONS := 0
 
 top-route: top-global-route
 	$(STAGE) 5_route $(TOP)/logs/5_route.log \
@@ -422,16 +423,28 @@ own-selftest:
 	bash scripts/own/selftest.sh
 
 # Sign-off of every level from a clean checkout: the slice to its views, the top to GDS and its
-# views, then the sign-off command on each level and the own checks. Every part runs; any failure
-# fails the target.
-signoff: slice-views top-views
+# views, then the sign-off command on each level and the own checks. Each level's sign-off and each
+# own check runs whether or not the other parts fail; any failure fails the target.
+# The top's whole run gets one core: on more, its mutant check runs two equivalence proofs of about
+# 21 GB each at once, beside the run's own 12.6 GB, and the kernel killed the run on this 47 GB
+# machine (r23).
+SIGNOFF_TOP_JOBS := 1
+
+.PHONY: signoff-acl_slice signoff-acl_top
+
+signoff-acl_slice: slice-views
 	mkdir -p $(OWN)
+	$(SIGNOFF) signoff/acl_slice.toml --out build/signoff/acl_slice 2>&1 | tee $(OWN)/signoff_acl_slice.log
+	tail -n 1 $(OWN)/signoff_acl_slice.log | grep -q '^SIGNOFF PASS'
+
+signoff-acl_top: top-views
+	mkdir -p $(OWN)
+	signoff run -j $(SIGNOFF_TOP_JOBS) signoff/acl_top.toml --out build/signoff/acl_top 2>&1 | tee $(OWN)/signoff_acl_top.log
+	tail -n 1 $(OWN)/signoff_acl_top.log | grep -q '^SIGNOFF PASS'
+
+signoff:
 	status=0; \
-	for level in acl_slice acl_top; do \
-		$(SIGNOFF) signoff/$$level.toml --out build/signoff/$$level 2>&1 | tee $(OWN)/signoff_$$level.log || status=1; \
-		tail -n 1 $(OWN)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
-	done; \
-	for check in own-scan-shift own-xprop own-flat-timing own-physical; do \
-		$(MAKE) --no-print-directory $$check || status=1; \
+	for target in signoff-acl_slice signoff-acl_top own-scan-shift own-xprop own-flat-timing own-physical; do \
+		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
