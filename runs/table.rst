@@ -742,3 +742,25 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - 8
      - 22,245 (router); 21,367 (sign-off's routing check)
      - 10,319
+   * - r25
+     - 73b7191
+     - acl_top
+     - clean rebuild on the flow's defaults: to the hold ECO (route capped at iteration 0), with
+       r24's figures at every stage reached
+     - -45.7 (setup ECO)
+     - \-
+     - \-
+     - 8 (first route)
+     - 22,245 (router)
+     - \-
+   * - r25
+     - 73b7191
+     - acl_slice
+     - clean rebuild on the flow's defaults to the views; whole sign-off run (``make
+       signoff-acl_slice``), SIGNOFF PASS
+     - +10.48
+     - 0.00
+     - +2.96 (FF, sign-off)
+     - \-
+     - 0 (router)
+     - \-
