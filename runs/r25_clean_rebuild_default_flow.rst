@@ -18,8 +18,8 @@ now runs each level's sign-off and each own check whether or not another part fa
 Stages
 ------
 
-Figures at SS with the derates unless said. Every figure that r24's record gives for the stages up to the hold ECO
-is the same here; the later stages were still running when this record was written.
+Figures at SS with the derates unless said. Every figure that r24's record gives for a stage is the same here, through the final stage; the
+top's views were being written when this record was made.
 
 .. list-table::
    :header-rows: 1
@@ -47,10 +47,11 @@ is the same here; the later stages were still running when this record was writt
        22,245 router violations; 4,356 s
      - 529 hold buffers; 22,245 router violations
    * - top, setup swaps
-     - running when this record was written
+     - 452 s
      - 90 swaps; -52.0 to -39.2 ps
    * - top, final stage (extracted)
-     - not reached when this record was written
+     - -39.2 ps (TNS -0.14 ns), +137.8 ps at FF; hold +16.2 ps at SS and +5.4 ps at FF; 88,264
+       cells, 10,319 um2; 378 s
      - -39.2 ps (TNS -0.14 ns); hold +16.2 ps at SS and +5.4 ps at FF; 88,264 cells, 10,319 um2
 
 Sign-off
@@ -64,6 +65,6 @@ detailed route and ended::
 The ``record`` check passed: the slice's figures lie within 2% of those in ``runs/signoff.csv``.
 
 The top's sign-off was not run again on this build: ``make signoff-acl_top`` (the whole run on one
-core) was not started, for want of time in the session. The top's stages up to the hold ECO gave the
-same figures as r24's; the top's sign-off figures in ``runs/signoff.csv`` are r24's. ``make signoff`` has not been run to its end
+core) was not started, for want of time in the session. The top's stages gave the same figures as
+r24's through the final stage; the top's sign-off figures in ``runs/signoff.csv`` are r24's. ``make signoff`` has not been run to its end
 as one command.

@@ -745,14 +745,14 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
    * - r25
      - 73b7191
      - acl_top
-     - clean rebuild on the flow's defaults: to the hold ECO (route capped at iteration 0), with
-       r24's figures at every stage reached
-     - -45.7 (setup ECO)
-     - \-
-     - \-
+     - clean rebuild on the flow's defaults through the hold ECO (route capped at iteration 0),
+       setup swaps, final and GDS, with r24's figures at every stage
+     - -39.2
+     - -0.14
+     - +5.4 (FF, flow)
      - 8 (first route)
      - 22,245 (router)
-     - \-
+     - 10,319
    * - r25
      - 73b7191
      - acl_slice
