@@ -18,8 +18,8 @@ now runs each level's sign-off and each own check whether or not another part fa
 Stages
 ------
 
-Figures at SS with the derates unless said. Every figure that r24's record gives for a stage is the same here, through the final stage; the
-top's views were being written when this record was made.
+Figures at SS with the derates unless said. Every figure that r24's record gives for a stage is the same here, through the final stage, and
+``make top-views`` wrote every hand-off view of the top. The whole build took about seven hours.
 
 .. list-table::
    :header-rows: 1
