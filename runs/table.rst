@@ -764,3 +764,25 @@ tree the clocks are ideal. Hold is given once a tree exists. Area is standard-ce
      - \-
      - 0 (router)
      - \-
+   * - r26
+     - c28f989
+     - acl_top
+     - clean rebuild on the flow's defaults, second machine: every stage's figures as r24 and r25;
+       ``make signoff-acl_top`` (one core) started, not ended within the session
+     - -39.2
+     - -0.14
+     - +5.4 (FF, flow)
+     - 8 (first route)
+     - 22,245 (router)
+     - 10,319
+   * - r26
+     - c28f989
+     - acl_slice
+     - clean rebuild on the flow's defaults to the views; whole sign-off run (``make
+       signoff-acl_slice``), SIGNOFF PASS
+     - +10.48
+     - 0.00
+     - +2.96 (FF, sign-off)
+     - \-
+     - 0 (router)
+     - \-
